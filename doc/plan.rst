@@ -1,0 +1,316 @@
+.. ===========================================================================
+.. plan.rst : specification of the tpe pairing engine
+.. ===========================================================================
+
+================================================
+TPE transaction pairing engine: specification
+================================================
+
+1. Design
+=========
+
+``tpe`` pairs Modbus/TCP and DNP3 requests with their responses for one
+100GbE port of an industrial intrusion detection processor. The flow engine
+feeds it reassembled TCP payload, one 16-byte beat per cycle, and it sends an
+event for every response, exception, mismatch, duplicate, forbidden function,
+timeout and protocol error. It is one flat hardened block on ASAP7 with a
+seven-metal stack (M1 to M7), clocked at 900 MHz, with ten SRAM macros. Ports,
+registers and event records are specified in the interface document.
+
+Data moves from ingress through the parser and the extraction lanes to the
+message queue, the cuckoo table and the matcher, and leaves as events. The
+units are listed below.
+
+.. table:: Units
+
+   ================  =========================================================  ==================================
+   Unit              Function                                                   State and memories
+   ================  =========================================================  ==================================
+   ingress           port registers, skid buffer, stall control                 2 beat registers
+   ctx_mem           context port, write-back buffer, same-flow bypass, walk    2 x fakeram_256x128
+   parser            MBAP and DNP3 link, transport and application walk, CRC    context of the segment in flops
+   extract_lane      one message header per beat into a message record          none
+   msg_queue         message records to table operations                        4 records
+   cuckoo_table      two hashes, 8-slot read and compare, stash, relocation     8 x fakeram_256x64, 8-entry stash
+   matcher           pairing, function-code and exception check, allow lists    none
+   aging_scan        timeout sweep over the table words and the stash           sweep pointer
+   event_out         event FIFO and egress                                      8 x 128-bit FIFO
+   apb_regs          APB slave, handshake to the core, registers, counters      configuration in the core domain
+   ================  =========================================================  ==================================
+
+2. Function
+===========
+
+2.1 Byte streams
+----------------
+
+Each flow index stands for one TCP connection. Its two directions are
+separate byte streams, each parsed on its own with its own half of the flow's
+context. A direction's parse continues across segment boundaries at any byte,
+so that a header may be split over any number of segments. Both directions
+share the flow's protocol, which is unknown after the reset walk and after a
+flow clear.
+
+2.2 Protocol detection
+----------------------
+
+While a flow's protocol is unknown, the first beat of each of its segments, in
+either direction, is tested for a header at byte 0:
+
+* DNP3, when bytes 0 and 1 are 0x05 0x64, the length byte is at least 5 and
+  the link-header CRC over bytes 0 to 7 matches bytes 8 and 9. The beat must
+  carry at least 10 bytes.
+* Modbus/TCP, when bytes 2 and 3 (protocol identifier) are 0 and bytes 4 and 5
+  (length) hold 2 to 254. The beat must carry at least 8 bytes.
+
+DNP3 is tested first. On a match the protocol is set for both directions, and
+the segment is parsed from byte 0 in its direction. The other direction
+starts at its next byte as if at a message boundary. A segment that matches
+neither is skipped whole and counted in ``UNKNOWN_SEGMENTS``. Once set, the
+protocol changes only as section 2.5 states.
+
+2.3 Modbus/TCP
+--------------
+
+A Modbus/TCP message is the 7-byte MBAP header (transaction identifier,
+protocol identifier, length, all big-endian, and the unit identifier), the
+function code and ``length - 2`` further bytes. The header is checked when its
+length field is complete:
+
+* protocol identifier not 0 gives PARSE_ERROR reason 1,
+* length outside 2 to 254, or a response with bit 7 of the function code set
+  and a length below 3, gives PARSE_ERROR reason 2.
+
+Messages client to server (``in_tuser`` = 0) are requests and are inserted.
+Messages server to client are responses and are looked up. The header's last
+byte is the function code, or the exception code that follows it when bit 7
+of a response's function code is set. The key identifier is the transaction
+identifier.
+
+2.4 DNP3
+--------
+
+A DNP3 frame is a 10-byte link header (0x05, 0x64, length, control,
+destination and source addresses, little-endian, and a 2-byte CRC) followed by
+``length - 5`` bytes of user data, sent in blocks of 16 bytes (the last
+shorter), each followed by a 2-byte CRC. The CRC is the DNP3 CRC-16
+(polynomial 0x3D65, bit-reversed, initial value 0, final complement, low byte
+sent first); its check value over the ASCII string ``123456789`` is 0xEA82.
+
+* Bytes other than 0x05 0x64 at a frame start give PARSE_ERROR reason 3, and
+  a length below 5 gives PARSE_ERROR reason 4.
+* A link-header CRC that fails gives CRC_ERROR place 1. Both enter the hunt
+  (section 2.5).
+* A data block CRC that fails gives CRC_ERROR place 2. The frame's framing is
+  kept, since its length was checked, and parsing goes on at the next frame.
+
+The first data block holds the transport header (FIN, FIR, sequence), the
+application control byte (FIR, FIN, CON, UNS, sequence) and the function code,
+and for function codes 0x81 to 0x83 the internal indications IIN1 and IIN2.
+A frame is classified from the link control's DIR bit (1 = from master), the
+transport FIR bit, the application FIR bit and the function code, never from
+the TCP direction. The classes are given below in order of precedence.
+
+.. table:: DNP3 classification
+
+   =================================================================  ================  ======================
+   Frame                                                              Operation         Counter
+   =================================================================  ================  ======================
+   no user data (length 5)                                            none              DNP3_OTHER
+   transport FIR = 0                                                  none              DNP3_OTHER
+   first block too short for its fields (3 bytes, 5 with IIN)         none              DNP3_OTHER
+   DIR = 1, function 0x00 (CONFIRM)                                   none              DNP3_OTHER
+   DIR = 1, application FIR = 0                                       none              DNP3_OTHER
+   DIR = 1, function 0x06, 0x08, 0x0A or 0x0C (no acknowledge)        check only        DNP3_NO_RESPONSE
+   DIR = 1, destination 0xFFFD to 0xFFFF (broadcast)                  check only        DNP3_NO_RESPONSE
+   DIR = 1, any other function                                        insert            DNP3_REQUESTS
+   DIR = 0, function 0x81 with application FIR = 1                    lookup            DNP3_RESPONSES
+   DIR = 0, any other (later fragments, 0x82 unsolicited, others)     none              DNP3_OTHER
+   =================================================================  ================  ======================
+
+The key identifier is ``{outstation address, application sequence}`` with all
+16 address bits: the destination for DIR = 1 and the source for DIR = 0. The
+header is released to the table only after the CRC of its first data block
+passes, so its last byte is that block's second CRC byte. A frame whose first
+block fails its CRC makes no operation.
+
+2.5 Hunt after errors
+---------------------
+
+After a PARSE_ERROR or a link-header CRC_ERROR the direction enters a silent
+hunt. The protocol is kept, and no further error event is sent until a header
+has been found again.
+
+* A Modbus hunt tests the first beat of each later segment of the direction
+  as in section 2.2. A valid MBAP header ends the hunt there. A DNP3 header
+  with a passing link CRC changes the flow's protocol to DNP3, ends the hunt,
+  and puts the other direction into the DNP3 hunt. A Modbus flow that lost
+  sync after a reset can thus never hide a DNP3 flow.
+* A DNP3 hunt tests every byte of the stream, across beats and segments, for
+  0x05 0x64. The first candidate is checked by its link-header CRC. A pass
+  ends the hunt at that frame, and a failure resumes the hunt after the
+  candidate's tenth byte.
+
+2.6 Message operations
+----------------------
+
+A released header becomes a message record with its operation (insert,
+lookup or check), protocol, direction, flow, key identifier, function code and
+detail (Modbus exception code or DNP3 IIN2). Records enter the message queue
+in stream order, up to ``LANES`` per beat. Requests are checked against the
+allow list of their protocol. A request that expects no response (check only)
+passes through the queue and the table pipeline without touching the table,
+so that a forbidden control command always gives an event.
+
+2.7 Table
+---------
+
+The table holds outstanding requests in 2,048 slots: two sub-tables of four
+``fakeram_256x64`` macros. A bucket is one word of four macros. Hash 0 of a
+key addresses macros 0 to 3 and hash 1 addresses macros 4 to 7, so every
+operation reads eight slots. The entry layout is given below.
+
+.. table:: Table entry
+
+   =======  ==========  ======================================
+   Bits     Field       Contents
+   =======  ==========  ======================================
+   63:61    spare       0
+   60       valid       entry in use
+   59       timed_out   marked by the aging scan
+   58       dir         direction of the request
+   57       proto       0 Modbus/TCP, 1 DNP3
+   56:48    flow        flow index
+   47:28    id          key identifier
+   27:20    fc          function code of the request
+   19:0     issue_time  now of the insert
+   =======  ==========  ======================================
+
+The key is ``k = {flow, id}``, 29 bits. Hash 0 folds it: bit ``i`` is the
+parity of the key bits ``i, i+8, i+16, i+24``. Hash 1 bit ``i`` is the parity
+of ``k & M[i]`` with the masks below, chosen so that the two hashes are
+independent.
+
+.. table:: Hash 1 masks
+
+   ===  ==========  ===  ==========
+   i    M[i]        i    M[i]
+   ===  ==========  ===  ==========
+   0    0x17705EC5  4    0x105CF5A0
+   1    0x02937AD0  5    0x0F0F85E4
+   2    0x11DC7141  6    0x0D9BFE82
+   3    0x1F6C2407  7    0x1EC6A229
+   ===  ==========  ===  ==========
+
+A table operation starts at most every second cycle. The SRAMs capture its
+read addresses at one edge. In the next cycle the read data, the 8-slot key
+compare and the stash compare (made a cycle earlier) decide the write-back,
+whose enables and data the macros capture at the following edge. The next
+operation's read comes one edge later, so it sees the write without a bypass.
+This path, from the SRAM outputs through the compare to the write enables of
+all eight macros, is the block's designed critical path. The operations are:
+
+* **Insert** (request). A key that is already in a slot or in the stash is
+  overwritten in place with the new function code, direction and issue time,
+  its timed-out mark cleared, and gives DUPLICATE. Otherwise the entry goes
+  to the first free slot, in the order macro 0 to 7, else to a free stash
+  entry. With both buckets and the stash full it is refused with TABLE_FULL.
+* **Lookup** (response). A hit in a slot or the stash is deleted and gives
+  PAIRED, EXCEPTION or FC_MISMATCH (interface, section 5.3). A miss gives
+  UNMATCHED.
+* **Check** (request without response). No table access. It gives NOT_ALLOWED
+  when its function code is outside the allow list.
+* **Relocate** (stash to a bucket). Each stash entry keeps both its bucket
+  indices. A relocation is armed when a delete or an age retire frees a slot
+  in one of them, or when a slot has no message waiting. It reads both buckets
+  and moves the stash entry into a free slot, or, with both full, swaps it
+  with a resident picked by a 16-bit LFSR, which then takes its place in the
+  stash with its own bucket indices.
+* **Age** (one word of all eight macros, and one stash entry). An entry has
+  timed out when ``(now - issue_time) mod 2^20`` exceeds its protocol's
+  timeout. While the event FIFO has room, the first timed-out entry of the
+  word (slots before the stash entry) is retired with TIMEOUT. While it has
+  none, every timed-out entry of the word is marked ``timed_out`` instead,
+  and a later sweep retires it with TIMEOUT, late = 1 and latency 0xFFFFF.
+  The sweep stays on a word until no entry there has timed out.
+
+Message operations have priority, and age gets at least one slot in 16, so a
+sweep of 256 words takes at most 8,192 cycles. Age operations go on while the
+event FIFO is full, so no entry can pass a wrap of the 20-bit time unseen,
+since every timeout is below 2^19 units. Every table operation gives at most
+one event. No insert is refused up to 1,500 outstanding entries with random
+keys; the ``fill`` run of the testbench holds the table there.
+
+2.8 Flow clear
+--------------
+
+A flow clear (interface, section 6.3) holds new segments of the flow at
+ingress, waits until no live copy of its context remains in the parser stages
+or the write-back buffer, writes its context word to the reset value, and
+then sweeps all 256 table words and the stash, deleting the flow's entries
+without events. The sweep takes the age slots and starts only after every
+message record of the flow taken before the context write has been
+performed.
+
+3. Context memory
+=================
+
+Context memory holds 128 bits for each of 512 flows. Flow ``f`` lives in
+macro ``f[0]`` at word ``f[8:1]``. Each word holds a 63-bit half for each
+direction and the shared protocol (2 bits: known, and which). The halves store
+decoded fields (parse state, bytes left, DNP3 block position, CRC residue,
+the pending DNP3 address, sequence and function code), not raw header bytes.
+The macro has no write mask, so every write-back merges the other half from
+its newest copy.
+
+The context is read when the first beat of a segment is accepted and is
+written back after its last beat, only when it changed, which a segment that
+ends on a message boundary does not. A two-entry write-back buffer frees the
+port. An arriving segment whose flow is still in the parser stages or in the
+buffer takes that live copy, whatever its direction, and drops the SRAM data.
+
+4. Pipeline and latency
+=======================
+
+Latency counts core edges from the edge that accepts the beat holding a
+header's last byte to the edge that presents its event on ``ev_*``. The limit
+is 9 cycles without contention. The stages are listed below.
+
+.. table:: Pipeline
+
+   =====  ===========================================================
+   Edge   Stage
+   =====  ===========================================================
+   E0     beat accepted into the ingress register
+   E1     context read captured, byte classification
+   E2     parse state update, CRC, field capture
+   E3     lane extraction, message record registered
+   E4     queue bypass, hash and arbitration, SRAM read address captured
+   E5     compare, write-back captured by the SRAMs
+   E6     matcher result and event record registered
+   E7     event presented on ``ev_tdata`` and ``ev_tvalid``
+   =====  ===========================================================
+
+A record that arrives while a table slot is taken waits one cycle, so the
+worst case without contention is 8 cycles.
+
+5. Clocks, resets and modes
+===========================
+
+``core_clk`` drives everything but the APB slave. ``apb_clk`` is asynchronous
+to it. Configuration registers and counters live in the core domain and are
+reached through a four-phase request and acknowledge handshake. Each domain
+synchronizes the other's reset state through a two-stage synchronizer.
+
+Both resets are synchronous and registered once at the port, so that the
+reset net leaves a flop. ``in_tready`` and ``apb_pready`` are gated by their
+raw reset ports, so no transfer completes at the first reset edge. The
+minimum lengths are 48 ``core_clk`` cycles for ``core_rst_n``, covering the
+handshake's round trip of about 42 ns (two APB cycles of synchronizer, one
+core cycle and margin), and 4 ``apb_clk`` cycles for ``apb_rst_n``.
+
+The block has two modes. In ``func`` both clocks run at their rates. In
+``shift`` both clocks run at 10 ns with ``scan_en`` at 1. Every flop is a
+scan flop, in 15 chains clocked by ``core_clk`` and one by ``apb_clk``. Clock
+gates are the kit's integrated clock gate behind a wrapper, with ``scan_en``
+on the test enable.

@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x64.v : simulation model of the 256x64 SRAM macro
+// ============================================================================
+
+// A write replaces the addressed word. The kit's own model ORs the new data
+// into the old word, which would keep a cleared valid bit set.
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
