@@ -221,7 +221,9 @@ are byte addresses of 32-bit registers. ``ID`` and ``STATUS`` are held in the
 APB domain and complete in the first access cycle. Every other register is
 held in the core domain: the access is passed to the core by a four-phase
 request and acknowledge handshake, and ``apb_pready`` stays low until the
-acknowledge returns, about 4 APB cycles.
+acknowledge returns. Such an access takes 4 APB cycles after an idle gap, and
+5 when it closely follows another core register access. ``apb_prdata`` is 0
+whenever ``apb_pready`` is low.
 
 An access ends with ``apb_pslverr`` high, and has no effect, when:
 
@@ -260,7 +262,8 @@ domain that holds the register.
   write of ``FLOW_CLEAR`` until the clear is done.
 * ``TIMEOUT_*`` keep bits 18:0 of the written value, so that every timeout is
   below 2^19 units. Upper bits read as 0.
-* ``TIME_SHIFT`` values above 12 are stored as 12.
+* ``TIME_SHIFT`` stores the written 32-bit value saturated at 12, so that a
+  write of 0x10 reads back as 12.
 * Bit ``n`` of ``MODBUS_ALLOWk`` allows function code ``32k+n``. A request
   whose function code is 128 or above is never allowed. DNP3 works alike.
 
@@ -329,7 +332,9 @@ reset state is passed to the other through a synchronizer.
                                      counters take their reset values. Events in the FIFO are
                                      lost. An APB access in progress ends with an error.
    apb_rst_n     4 apb_clk cycles    clears the APB slave and abandons a handshake in progress.
-                                     Core registers keep their values.
+                                     A request that has reached the core may still be performed,
+                                     and the master sees no completion. Core registers keep their
+                                     values.
    ============  ==================  =============================================================
 
 * ``in_tready`` is 0 while ``core_rst_n`` is low, through a gate on the raw
@@ -375,9 +380,10 @@ is given below.
                                                  changed, so every message whose header ends after the write
                                                  completes is checked with the new value. Earlier ones may see
                                                  either value.
-   counter read and its increment                the counter is sampled at the core edge that takes the read
-                                                 request. An increment at that edge is not in the value read, and
-                                                 is never lost.
+   counter read and its increment                the counter is sampled at the core edge that performs the read.
+                                                 Increments are counted one cycle after they are presented, and
+                                                 one not yet counted at that edge is not in the value read. None
+                                                 is lost.
    event sources into the FIFO                   the matcher (table and aging results) before parser errors in the
                                                  same cycle. Events of one source keep their order. Events of
                                                  different flows have no order guarantee beyond this.
