@@ -11,7 +11,8 @@ TPE transaction pairing engine: design review
 
 The plan was reviewed before design work by working concrete cases through
 it. The findings R1 to R13 came from the first review, and R14 to R18 from a
-second reading of the plan against the requirements. Every finding below held
+second reading of the plan against the requirements. R19 came from a table
+model run while the RTL was written. Every finding below held
 for the plan as it then stood. The fix is now part of the specification, and
 the last column names the testbench run (``+test=NAME``) or flow run that
 shows it handled.
@@ -71,4 +72,9 @@ The findings are listed below with their failing case, severity and fix.
          ambiguous.
    R18   The 12-bit DNP3 address paired outstations       medium    The identifier holds all 16 address bits and the    dnp3
          0x0001 and 0x1001 with each other.                         4-bit sequence, 20 bits in all.
+   R19   A saturating fill with inserts in the first      medium    An insert takes the bucket with more free slots,    fill
+         free slot of macros 0 to 7 piled entries into              and relocation takes every other slot while four
+         hash 0 and refused inserts from 1,205 to 1,420             or more stash entries are held. A table model and
+         entries, with no freed or idle slot to arm a               6 RTL seeds then first refused at 1,606 and 1,681.
+         relocation.
    ====  ===============================================  ========  ==================================================  ====================

@@ -168,9 +168,10 @@ listed for a kind is 0.
    5     DUPLICATE    request whose key is already outstanding            dir, late, not_allowed, flow, id, req_fc (new),
                                                                           detail (old req_fc), latency (age of the old
                                                                           request), issue_time (old), event_time
-   6     NOT_ALLOWED  request outside its allow list, nothing else to     dir, flow, id, req_fc, detail, event_time
+   6     NOT_ALLOWED  request outside its allow list, nothing else to     dir, not_allowed, flow, id, req_fc, detail,
+                                                                          event_time
                       report
-   7     TIMEOUT      request unanswered past its timeout                 dir, flow, id, req_fc, latency (age),
+   7     TIMEOUT      request unanswered past its timeout                 dir, late, flow, id, req_fc, latency (age),
                                                                           issue_time, event_time
    8     TABLE_FULL   request refused, both buckets and stash full        dir, not_allowed, flow, id, req_fc, event_time
    9     PARSE_ERROR  header check failed, direction enters hunt          dir, flow, detail (reason), event_time

@@ -213,8 +213,11 @@ all eight macros, is the block's designed critical path. The operations are:
 * **Insert** (request). A key that is already in a slot or in the stash is
   overwritten in place with the new function code, direction and issue time,
   its timed-out mark cleared, and gives DUPLICATE. Otherwise the entry goes
-  to the first free slot, in the order macro 0 to 7, else to a free stash
-  entry. With both buckets and the stash full it is refused with TABLE_FULL.
+  to the bucket with more free slots (hash 0 on a tie), in its first free
+  slot in macro order, else to a free stash entry. With both buckets and the
+  stash full it is refused with TABLE_FULL. The choice uses only the valid
+  bits, in parallel with the key compare, so it adds no depth to the
+  critical path.
 * **Lookup** (response). A hit in a slot or the stash is deleted and gives
   PAIRED, EXCEPTION or FC_MISMATCH (interface, section 5.3). A miss gives
   UNMATCHED.
@@ -222,7 +225,9 @@ all eight macros, is the block's designed critical path. The operations are:
   when its function code is outside the allow list.
 * **Relocate** (stash to a bucket). Each stash entry keeps both its bucket
   indices. A relocation is armed when a delete or an age retire frees a slot
-  in one of them, or when a slot has no message waiting. It reads both buckets
+  in one of them, or when a slot has no message waiting, and takes every
+  other slot ahead of messages while four or more stash entries are held
+  (section 2.10). It reads both buckets
   and moves the stash entry into a free slot, or, with both full, swaps it
   with a resident picked by a 16-bit LFSR, which then takes its place in the
   stash with its own bucket indices.
@@ -251,6 +256,121 @@ then sweeps all 256 table words and the stash, deleting the flow's entries
 without events. The sweep takes the age slots and starts only after every
 message record of the flow taken before the context write has been
 performed.
+
+2.9 Table slots
+---------------
+
+A slot is a cycle in which no table operation started in the cycle before.
+Each slot goes to the first ready request in the order below.
+
+.. table:: Slot priority
+
+   =====  ======================================================================
+   Order  Request
+   =====  ======================================================================
+   1      sweep operation (age or flow clear), after 15 slots without one
+   2      relocation of an armed stash entry, or of any stash entry in every
+          other slot while four or more entries are held
+   3      message record at the queue head, while the event FIFO has room
+   4      sweep operation and idle relocation, in turn when both are ready
+   =====  ======================================================================
+
+A check takes a slot like an insert or a lookup but enables no macro. The
+sweep runs without pause. An age operation waits for its own result before
+the next one starts, so sweep operations use at most every other slot, and
+under full message load the sweep gets every 16th slot. The *now* of an
+operation is the time window sampled at the edge that captures its read
+address (E4). A record that finds the slot taken by a sweep or a relocation
+waits one cycle, and one more slot when an armed relocation or a due sweep
+operation takes the next one.
+
+The message queue holds four records and takes every valid lane of a cycle
+in which ``msg_ready`` is high. ``msg_ready`` is registered and is high while
+the queue will hold at most ``4 - LANES`` records after the edge. An empty
+queue passes the first arriving record straight to the slot arbitration.
+
+2.10 Stash and relocation
+-------------------------
+
+The stash holds eight entries in flops. Each keeps its two bucket indices
+and an armed bit. An insert that finds both buckets full takes the lowest
+free stash entry. The key compare against the stash is made in the cycle
+before the read, from the queue head, and is registered with the operation.
+
+A lookup, an age retire or a clear delete that frees a slot in sub-table k
+arms the lowest valid, unarmed stash entry whose index k equals the freed
+word. One entry is armed for each sub-table in which a slot was freed. Idle
+relocations take the valid entries in turn. A relocation reads both buckets
+of its entry and writes it into the first free slot in the order macro 0 to
+7. With both buckets full it swaps the entry with the slot picked by bits 2:0
+of a free-running 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, reset value
+0xACE1), and the resident takes the stash entry with its own two indices,
+unarmed. Relocation pauses while a flow clear sweeps, so that no entry of
+the cleared flow can move into a word that the sweep has passed.
+
+2.11 Age operation
+------------------
+
+An age operation reads word w of all eight macros and stash entry w[2:0].
+An entry has expired when it is valid and either marked ``timed_out`` or its
+issue time lies in the circular range from now + 1 to now - timeout - 1,
+which is the condition of section 2.7. The aging unit registers
+now - timeout - 1 for each protocol with the same sample of now that the
+operation takes. The mode of the operation is fixed when it starts.
+
+.. table:: Age modes
+
+   ======  ================  ====================================================
+   Mode    Condition         Action
+   ======  ================  ====================================================
+   retire  FIFO has room     reserves one FIFO place, writes 0 to the first
+                             expired slot in macro order, else removes the stash
+                             entry if it expired, and stays on word w when two or
+                             more of the nine entries had expired
+   mark    FIFO has no room  sets ``timed_out`` in every expired slot and in the
+                             stash entry, and moves to word w + 1
+   ======  ================  ====================================================
+
+A retired entry that was marked gives TIMEOUT with late = 1 and latency
+0xFFFFF. A duplicate or a response that meets a marked entry is reported in
+the same way.
+
+2.12 Event FIFO
+---------------
+
+The event FIFO is the output register of ``ev_*`` and a ring of seven
+records, eight records in all. A reservation count holds the records in the
+FIFO and the table operations in flight that can give an event, which are
+message operations and retire-mode age operations. Such an operation starts
+only while the count is below eight. An operation that ends without an event
+returns its place when the matcher registers its result (E6).
+
+``err_ready`` is registered. It is high when the count after the edge is at
+most six and no matcher record arrives in the next cycle. An error thus never
+takes the place of the next table operation, the ring has a single write
+port, and a matcher record that meets an error goes first. The FIFO writes
+the time window into ``event_time`` of every error record as it is taken,
+and clears its spare bits. ``ev_tvalid`` rises only after both reset walks
+are done.
+
+2.13 Flow clear sweep
+---------------------
+
+After ``ctx_clear_done`` the table waits until no record of the flow is in
+the message queue or held on the lanes. Then 256 clear operations take the
+sweep slots, one for each word in ascending order. Each deletes every slot of
+the flow in its word and every stash entry of the flow, without events.
+``clear_done`` is a one-cycle pulse in the cycle after the write-back of word
+255, and a further clear starts only after ``clear_req`` has been low. The age
+sweep resumes at its own word afterwards.
+
+2.14 Table reset walk
+---------------------
+
+After core reset the table writes 0 to word n of all eight macros in the
+n-th cycle of the walk, for 256 cycles, and then raises ``table_walk_done``.
+The stash, the sweep state and the occupancy count are cleared by the reset
+itself.
 
 3. Context memory
 =================

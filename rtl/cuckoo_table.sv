@@ -1,0 +1,674 @@
+// ============================================================================
+// cuckoo_table.sv : request table, two hashes, stash and relocation
+// ============================================================================
+
+module cuckoo_table
+  import tpe_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+
+  // Message head
+  input  logic                 head_valid,
+  input  msg_rec_t             head_rec,
+  output logic                 head_pop,
+
+  // Time and age limits
+  input  logic [TIME_BITS-1:0] now,
+  input  logic [TIME_BITS-1:0] age_limit_modbus,
+  input  logic [TIME_BITS-1:0] age_limit_dnp3,
+  input  logic                 age_wrap_modbus,
+  input  logic                 age_wrap_dnp3,
+
+  // Sweep slots
+  input  logic                 sweep_request,
+  input  logic                 sweep_urgent,
+  input  logic                 sweep_clear,
+  input  logic [7:0]           sweep_word,
+  input  logic                 clear_active,
+  input  logic [FLOW_BITS-1:0] clear_flow,
+  output logic                 slot_open,
+  output logic                 sweep_grant,
+  output logic                 sweep_done,
+  output logic                 sweep_stay,
+
+  // Event reservation
+  input  logic                 event_room,
+  output logic                 event_reserve,
+
+  // Result
+  output logic                 result_valid,
+  output logic                 result_age,
+  output msg_rec_t             result_rec,
+  output logic [TIME_BITS-1:0] result_now,
+  output logic                 result_found,
+  output logic                 result_full,
+  output entry_t               result_entry,
+
+  // Status
+  output logic [11:0]          occupancy,
+  output logic                 table_walk_done
+);
+
+  // --------------------------------------------------------------------------
+  // Constants and helpers
+  // --------------------------------------------------------------------------
+
+  localparam int SLOTS    = 8;
+  localparam int KEY_BITS = FLOW_BITS + ID_BITS;
+
+  localparam logic [63:0] MARK_BIT = 64'h0800_0000_0000_0000;
+
+  function automatic logic [7:0] hash0(input logic [KEY_BITS-1:0] key);
+    logic [31:0] padded;
+    padded = {{(32-KEY_BITS){1'b0}}, key};
+    return padded[7:0] ^ padded[15:8] ^ padded[23:16] ^ padded[31:24];
+  endfunction
+
+  function automatic logic [7:0] hash1(input logic [KEY_BITS-1:0] key);
+    logic [7:0] result;
+    result[0] = ^(key & 29'h17705EC5);
+    result[1] = ^(key & 29'h02937AD0);
+    result[2] = ^(key & 29'h11DC7141);
+    result[3] = ^(key & 29'h1F6C2407);
+    result[4] = ^(key & 29'h105CF5A0);
+    result[5] = ^(key & 29'h0F0F85E4);
+    result[6] = ^(key & 29'h0D9BFE82);
+    result[7] = ^(key & 29'h1EC6A229);
+    return result;
+  endfunction
+
+  // Each bit looks at all lower bits at once, to keep the depth at a tree
+  function automatic logic [7:0] first_one(input logic [7:0] vector);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = vector[i] & ~|(vector & ((8'd1 << i) - 8'd1));
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [7:0] onehot);
+    logic [2:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        result = result | 3'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [7:0] vector);
+    logic [3:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      result = result + 4'(vector[i]);
+    end
+    return result;
+  endfunction
+
+  // Expired when (now - issue) mod 2^20 exceeds the timeout, so when issue
+  // lies in the circular range now+1 to limit, limit = now - timeout - 1.
+  function automatic logic expired(
+    input logic                 valid,
+    input logic                 timed_out,
+    input logic                 proto,
+    input logic [TIME_BITS-1:0] issue,
+    input logic [TIME_BITS-1:0] sample,
+    input logic [TIME_BITS-1:0] limit_modbus,
+    input logic [TIME_BITS-1:0] limit_dnp3,
+    input logic                 wrap_modbus,
+    input logic                 wrap_dnp3
+  );
+    logic after;
+    logic before_modbus;
+    logic before_dnp3;
+    logic in_modbus;
+    logic in_dnp3;
+    after         = issue > sample;
+    before_modbus = issue <= limit_modbus;
+    before_dnp3   = issue <= limit_dnp3;
+    in_modbus     = wrap_modbus ? (after | before_modbus) : (after & before_modbus);
+    in_dnp3       = wrap_dnp3 ? (after | before_dnp3) : (after & before_dnp3);
+    return valid & (timed_out | (proto ? in_dnp3 : in_modbus));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Registered reset
+  // --------------------------------------------------------------------------
+
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset walk
+  // --------------------------------------------------------------------------
+
+  logic       walk_active;
+  logic [7:0] walk_word;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      walk_active <= 1'b1;
+      walk_word   <= '0;
+    end else if (walk_active) begin
+      walk_word <= walk_word + 8'd1;
+      if (walk_word == 8'hFF) begin
+        walk_active <= 1'b0;
+      end
+    end
+  end
+
+  assign table_walk_done = ~walk_active;
+
+  // --------------------------------------------------------------------------
+  // Stash state
+  // --------------------------------------------------------------------------
+
+  logic [STASH_DEPTH-1:0] stash_valid;
+  logic [STASH_DEPTH-1:0] stash_armed;
+  entry_t                 stash_data  [STASH_DEPTH];
+  logic [7:0]             stash_word0 [STASH_DEPTH];
+  logic [7:0]             stash_word1 [STASH_DEPTH];
+
+  logic [STASH_DEPTH-1:0] stash_flow_match;
+
+  always_comb begin
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      stash_flow_match[i] = stash_valid[i] & (stash_data[i].flow == clear_flow);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot arbitration
+  // --------------------------------------------------------------------------
+
+  logic                   op_valid;
+  logic                   idle_turn_sweep;
+  logic [2:0]             relocate_last;
+  logic [15:0]            lfsr;
+
+  logic [STASH_DEPTH-1:0] relocate_candidates;
+  logic [STASH_DEPTH-1:0] relocate_armed;
+  logic [STASH_DEPTH-1:0] relocate_rotated;
+  logic [STASH_DEPTH-1:0] relocate_select;
+  logic                   any_candidate;
+  logic                   any_armed;
+  logic                   pressure;
+  logic                   relocated_last;
+  logic                   message_ready;
+  logic                   grant_urgent;
+  logic                   grant_armed;
+  logic                   grant_message;
+  logic                   slot_idle;
+  logic                   grant_sweep_idle;
+  logic                   grant_relocate_idle;
+  logic                   grant_relocate;
+
+  // Relocation pauses during a flow clear sweep, so that no entry of the
+  // flow can move into a word that the sweep has passed.
+  always_comb begin
+    relocate_candidates = stash_valid & {STASH_DEPTH{~clear_active}};
+    relocate_armed      = relocate_candidates & stash_armed;
+    any_candidate       = |relocate_candidates;
+    any_armed           = |relocate_armed;
+    pressure            = (ones(relocate_candidates) >= 4'd4) & ~relocated_last;
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      relocate_rotated[i] = relocate_candidates[i] & (3'(i) > relocate_last);
+    end
+    if (any_armed) begin
+      relocate_select = first_one(relocate_armed);
+    end else if (|relocate_rotated) begin
+      relocate_select = first_one(relocate_rotated);
+    end else begin
+      relocate_select = first_one(relocate_candidates);
+    end
+  end
+
+  // Urgent sweep, armed relocation, message, then idle slots shared
+  // between sweep and relocation in turn.
+  assign slot_open           = ~walk_active & ~op_valid;
+  assign message_ready       = head_valid & event_room;
+  assign grant_urgent        = slot_open & sweep_request & sweep_urgent;
+  assign grant_armed         = slot_open & ~grant_urgent & (any_armed | pressure);
+  assign grant_message       = slot_open & ~grant_urgent & ~any_armed & ~pressure & message_ready;
+  assign slot_idle           = slot_open & ~grant_urgent & ~any_armed & ~pressure & ~message_ready;
+  assign grant_sweep_idle    = slot_idle & sweep_request & (idle_turn_sweep | ~any_candidate);
+  assign grant_relocate_idle = slot_idle & any_candidate & ~grant_sweep_idle;
+  assign grant_relocate      = grant_armed | grant_relocate_idle;
+
+  assign head_pop      = grant_message;
+  assign sweep_grant   = grant_urgent | grant_sweep_idle;
+  assign event_reserve = grant_message | (sweep_grant & ~sweep_clear & event_room);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      idle_turn_sweep <= 1'b1;
+      relocated_last  <= 1'b0;
+      relocate_last   <= '0;
+      lfsr            <= 16'hACE1;
+    end else begin
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      if (slot_idle & sweep_request & any_candidate) begin
+        idle_turn_sweep <= ~idle_turn_sweep;
+      end
+      if (grant_message | grant_relocate | sweep_grant) begin
+        relocated_last <= grant_relocate;
+      end
+      if (grant_relocate_idle | (grant_armed & ~any_armed)) begin
+        relocate_last <= index_of(relocate_select);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue: hashes, stash compare and next entry
+  // --------------------------------------------------------------------------
+
+  logic [KEY_BITS-1:0]    head_key;
+  logic [7:0]             issue_word0;
+  logic [7:0]             issue_word1;
+  logic                   issue_any;
+  logic                   issue_read;
+  logic                   issue_insert;
+  logic                   issue_lookup;
+  logic                   issue_check;
+  logic                   issue_age;
+  logic                   issue_clear;
+  entry_t                 issue_entry;
+  entry_t                 selected_entry;
+  logic [7:0]             selected_word0;
+  logic [7:0]             selected_word1;
+  logic [STASH_DEPTH-1:0] sweep_select;
+  logic [STASH_DEPTH-1:0] issue_stash_hit;
+  logic [STASH_DEPTH-1:0] issue_stash_select;
+
+  assign head_key     = {head_rec.flow, head_rec.id};
+  assign issue_insert = grant_message & (head_rec.op == OP_INSERT);
+  assign issue_lookup = grant_message & (head_rec.op == OP_LOOKUP);
+  assign issue_check  = grant_message & (head_rec.op != OP_INSERT) & (head_rec.op != OP_LOOKUP);
+  assign issue_age    = sweep_grant & ~sweep_clear;
+  assign issue_clear  = sweep_grant & sweep_clear;
+  assign issue_any    = grant_message | grant_relocate | sweep_grant;
+  assign issue_read   = issue_insert | issue_lookup | grant_relocate | sweep_grant;
+  assign sweep_select = 8'b1 << sweep_word[2:0];
+
+  // The relocation source is read out ahead of the grant
+  always_comb begin
+    selected_entry = '0;
+    selected_word0 = '0;
+    selected_word1 = '0;
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      if (relocate_select[i]) begin
+        selected_entry = selected_entry | stash_data[i];
+        selected_word0 = selected_word0 | stash_word0[i];
+        selected_word1 = selected_word1 | stash_word1[i];
+      end
+    end
+    selected_entry.valid = 1'b1;
+    selected_entry.spare = '0;
+    issue_stash_select   = grant_relocate ? relocate_select : sweep_select;
+  end
+
+  always_comb begin
+    if (grant_message) begin
+      issue_word0 = hash0(head_key);
+      issue_word1 = hash1(head_key);
+    end else if (grant_relocate) begin
+      issue_word0 = selected_word0;
+      issue_word1 = selected_word1;
+    end else begin
+      issue_word0 = sweep_word;
+      issue_word1 = sweep_word;
+    end
+  end
+
+  always_comb begin
+    issue_entry            = '0;
+    issue_entry.valid      = 1'b1;
+    issue_entry.dir        = head_rec.dir;
+    issue_entry.proto      = head_rec.proto;
+    issue_entry.flow       = head_rec.flow;
+    issue_entry.id         = head_rec.id;
+    issue_entry.fc         = head_rec.fc;
+    issue_entry.issue_time = now;
+    if (grant_relocate) begin
+      issue_entry = selected_entry;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      issue_stash_hit[i] = stash_valid[i] & ({stash_data[i].flow, stash_data[i].id} == head_key);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Operation in its write-back cycle
+  // --------------------------------------------------------------------------
+
+  logic                   op_insert;
+  logic                   op_lookup;
+  logic                   op_check;
+  logic                   op_relocate;
+  logic                   op_retire;
+  logic                   op_mark;
+  logic                   op_clear;
+  msg_rec_t               op_rec;
+  entry_t                 op_entry;
+  logic [7:0]             op_word0;
+  logic [7:0]             op_word1;
+  logic [TIME_BITS-1:0]   op_now;
+  logic [STASH_DEPTH-1:0] op_stash_hit;
+  logic [STASH_DEPTH-1:0] op_stash_free;
+  logic [STASH_DEPTH-1:0] op_stash_select;
+  logic [STASH_DEPTH-1:0] op_stash_clear;
+  logic [SLOTS-1:0]       op_pick;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      op_valid    <= 1'b0;
+      op_insert   <= 1'b0;
+      op_lookup   <= 1'b0;
+      op_check    <= 1'b0;
+      op_relocate <= 1'b0;
+      op_retire   <= 1'b0;
+      op_mark     <= 1'b0;
+      op_clear    <= 1'b0;
+    end else begin
+      op_valid    <= issue_any;
+      op_insert   <= issue_insert;
+      op_lookup   <= issue_lookup;
+      op_check    <= issue_check;
+      op_relocate <= grant_relocate;
+      op_retire   <= issue_age & event_room;
+      op_mark     <= issue_age & ~event_room;
+      op_clear    <= issue_clear;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue_any) begin
+      op_rec          <= head_rec;
+      op_entry        <= issue_entry;
+      op_word0        <= issue_word0;
+      op_word1        <= issue_word1;
+      op_now          <= now;
+      op_stash_hit    <= grant_message ? issue_stash_hit : '0;
+      op_stash_free   <= first_one(~stash_valid);
+      op_stash_select <= issue_stash_select;
+      op_stash_clear  <= stash_flow_match;
+      op_pick         <= 8'b1 << lfsr[2:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table macros
+  // --------------------------------------------------------------------------
+
+  logic [63:0]      read_data  [SLOTS];
+  logic [63:0]      write_data [SLOTS];
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] macro_enable;
+  logic [SLOTS-1:0] macro_write;
+  logic [7:0]       macro_word [SLOTS];
+
+  for (genvar m = 0; m < SLOTS; m++) begin : g_slot
+    if (m < 4) begin : g_word
+      assign macro_word[m] = walk_active ? walk_word : (op_valid ? op_word0 : issue_word0);
+    end else begin : g_word
+      assign macro_word[m] = walk_active ? walk_word : (op_valid ? op_word1 : issue_word1);
+    end
+
+    assign macro_write[m]  = walk_active | slot_write[m];
+    assign macro_enable[m] = walk_active | slot_write[m] | issue_read;
+
+    tpe_sram_256x64 u_sram (
+      .clk        (core_clk),
+      .enable     (macro_enable[m]),
+      .write      (macro_write[m]),
+      .address    (macro_word[m]),
+      .write_data (write_data[m]),
+      .read_data  (read_data[m])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot compare and write-back
+  // --------------------------------------------------------------------------
+
+  entry_t           slot_entry [SLOTS];
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] slot_first_free;
+  logic [3:0]       free_low;
+  logic [3:0]       free_high;
+  logic             prefer_low;
+  logic [3:0]       low_first;
+  logic [3:0]       high_first;
+  logic [SLOTS-1:0] slot_expired;
+  logic [SLOTS-1:0] slot_first_expired;
+  logic [SLOTS-1:0] slot_flow_match;
+  logic [SLOTS-1:0] slot_delete;
+  logic             any_free;
+  logic             any_match;
+  logic             any_hit;
+  logic             any_expired;
+  logic             stash_expired;
+  entry_t           aged_entry;
+  logic             aged_valid;
+  logic             stash_has_free;
+  logic             stash_retire;
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      slot_entry[m]      = entry_t'(read_data[m]);
+      slot_valid[m]      = slot_entry[m].valid;
+      slot_match[m]      = slot_valid[m]
+                         & ({slot_entry[m].flow, slot_entry[m].id} == {op_rec.flow, op_rec.id});
+      slot_flow_match[m] = slot_valid[m] & (slot_entry[m].flow == clear_flow);
+      slot_expired[m]    = expired(slot_valid[m], slot_entry[m].timed_out, slot_entry[m].proto,
+                                   slot_entry[m].issue_time, op_now, age_limit_modbus,
+                                   age_limit_dnp3, age_wrap_modbus, age_wrap_dnp3);
+    end
+    free_low           = ~slot_valid[3:0];
+    free_high          = ~slot_valid[7:4];
+    prefer_low         = ones({4'b0000, free_low}) >= ones({4'b0000, free_high});
+    low_first          = 4'(first_one({4'b0000, free_low}));
+    high_first         = 4'(first_one({4'b0000, free_high}));
+    slot_first_free    = prefer_low ? {4'b0000, low_first} : {high_first, 4'b0000};
+    slot_first_expired = first_one(slot_expired);
+    any_free           = ~&slot_valid;
+    any_match          = |slot_match;
+    any_hit            = any_match | (|op_stash_hit);
+    any_expired        = |slot_expired;
+    aged_entry         = '0;
+    aged_valid         = 1'b0;
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      if (op_stash_select[i]) begin
+        aged_entry = aged_entry | stash_data[i];
+        aged_valid = aged_valid | stash_valid[i];
+      end
+    end
+    stash_expired      = expired(aged_valid, aged_entry.timed_out, aged_entry.proto,
+                                 aged_entry.issue_time, op_now, age_limit_modbus,
+                                 age_limit_dnp3, age_wrap_modbus, age_wrap_dnp3);
+    stash_has_free     = |op_stash_free;
+    stash_retire       = op_retire & stash_expired & ~any_expired;
+  end
+
+  // Every term is local to its macro but for the hit summary of an insert.
+  // The write data never depends on the compare.
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      slot_write[m] = (op_insert & (slot_match[m] | (~any_hit & slot_first_free[m])))
+                    | (op_lookup & slot_match[m])
+                    | (op_relocate & (any_free ? slot_first_free[m] : op_pick[m]))
+                    | (op_retire & slot_first_expired[m])
+                    | (op_mark & slot_expired[m] & ~slot_entry[m].timed_out)
+                    | (op_clear & slot_flow_match[m]);
+      slot_delete[m] = (op_lookup & slot_match[m])
+                     | (op_retire & slot_first_expired[m])
+                     | (op_clear & slot_flow_match[m]);
+      write_data[m] = ({64{op_insert | op_relocate}} & op_entry)
+                    | ({64{op_mark}} & (read_data[m] | MARK_BIT));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stash update
+  // --------------------------------------------------------------------------
+
+  entry_t                 resident;
+  logic [KEY_BITS-1:0]    resident_key;
+  logic [STASH_DEPTH-1:0] stash_load_new;
+  logic [STASH_DEPTH-1:0] stash_load_resident;
+  logic [STASH_DEPTH-1:0] stash_remove;
+  logic [STASH_DEPTH-1:0] stash_mark;
+  logic [STASH_DEPTH-1:0] arm_candidates0;
+  logic [STASH_DEPTH-1:0] arm_candidates1;
+  logic [STASH_DEPTH-1:0] stash_arm;
+  logic                   freed0;
+  logic                   freed1;
+
+  always_comb begin
+    resident = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (op_pick[m]) begin
+        resident = resident | slot_entry[m];
+      end
+    end
+    resident_key = {resident.flow, resident.id};
+  end
+
+  always_comb begin
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      stash_load_new[i]      = op_insert & (op_stash_hit[i] | (~any_hit & ~any_free & op_stash_free[i]));
+      stash_load_resident[i] = op_relocate & ~any_free & op_stash_select[i];
+      stash_remove[i]        = (op_lookup & op_stash_hit[i])
+                             | (op_relocate & any_free & op_stash_select[i])
+                             | (stash_retire & op_stash_select[i])
+                             | (op_clear & op_stash_clear[i]);
+      stash_mark[i]          = op_mark & stash_expired & ~aged_entry.timed_out & op_stash_select[i];
+      arm_candidates0[i]     = stash_valid[i] & ~stash_armed[i] & (stash_word0[i] == op_word0);
+      arm_candidates1[i]     = stash_valid[i] & ~stash_armed[i] & (stash_word1[i] == op_word1);
+    end
+    freed0    = |slot_delete[3:0];
+    freed1    = |slot_delete[7:4];
+    stash_arm = (first_one(arm_candidates0) & {STASH_DEPTH{freed0}})
+              | (first_one(arm_candidates1) & {STASH_DEPTH{freed1}});
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      stash_valid <= '0;
+      stash_armed <= '0;
+    end else begin
+      for (int i = 0; i < STASH_DEPTH; i++) begin
+        if (stash_load_new[i] | stash_load_resident[i]) begin
+          stash_valid[i] <= 1'b1;
+        end else if (stash_remove[i]) begin
+          stash_valid[i] <= 1'b0;
+        end
+        if (stash_load_new[i] | (op_relocate & op_stash_select[i])) begin
+          stash_armed[i] <= 1'b0;
+        end else if (stash_arm[i]) begin
+          stash_armed[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      if (stash_load_new[i]) begin
+        stash_data[i]  <= op_entry;
+        stash_word0[i] <= op_word0;
+        stash_word1[i] <= op_word1;
+      end else if (stash_load_resident[i]) begin
+        stash_data[i]  <= resident;
+        stash_word0[i] <= hash0(resident_key);
+        stash_word1[i] <= hash1(resident_key);
+      end else if (stash_mark[i]) begin
+        stash_data[i].timed_out <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result to the matcher
+  // --------------------------------------------------------------------------
+
+  logic [SLOTS-1:0]       found_slot;
+  logic [STASH_DEPTH-1:0] found_stash;
+  entry_t                 found_entry;
+
+  always_comb begin
+    found_slot  = (op_insert | op_lookup) ? slot_match : (op_retire ? slot_first_expired : '0);
+    found_stash = (op_insert | op_lookup) ? op_stash_hit : (stash_retire ? op_stash_select : '0);
+    found_entry = '0;
+    for (int m = 0; m < SLOTS; m++) begin
+      if (found_slot[m]) begin
+        found_entry = found_entry | slot_entry[m];
+      end
+    end
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      if (found_stash[i]) begin
+        found_entry = found_entry | stash_data[i];
+      end
+    end
+  end
+
+  // The next operation loads its registers two edges after this one, so the
+  // matcher reads the record and the time straight from them.
+  assign result_rec = op_rec;
+  assign result_now = op_now;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+      sweep_done   <= 1'b0;
+      sweep_stay   <= 1'b0;
+    end else begin
+      result_valid <= op_insert | op_lookup | op_check | op_retire;
+      sweep_done   <= op_retire | op_mark | op_clear;
+      sweep_stay   <= op_retire & ((ones(slot_expired) + 4'(stash_expired)) > 4'd1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (op_valid) begin
+      result_age   <= op_retire;
+      result_found <= ((op_insert | op_lookup) & any_hit) | (op_retire & (any_expired | stash_expired));
+      result_full  <= op_insert & ~any_hit & ~any_free & ~stash_has_free;
+      result_entry <= found_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Occupancy
+  // --------------------------------------------------------------------------
+
+  logic                   count_add;
+  logic [SLOTS-1:0]       count_slot_remove;
+  logic [STASH_DEPTH-1:0] count_stash_remove;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      count_add          <= 1'b0;
+      count_slot_remove  <= '0;
+      count_stash_remove <= '0;
+      occupancy          <= '0;
+    end else begin
+      count_add          <= op_insert & ~any_hit & (any_free | stash_has_free);
+      count_slot_remove  <= slot_delete;
+      count_stash_remove <= (op_lookup | stash_retire | op_clear) ? stash_remove : '0;
+      occupancy          <= occupancy + 12'(count_add) - 12'(ones(count_slot_remove))
+                          - 12'(ones(count_stash_remove));
+    end
+  end
+
+endmodule
