@@ -1,0 +1,1912 @@
+// ============================================================================
+// parser.sv : resumable Modbus/TCP and DNP3 stream parser
+// ============================================================================
+
+module parser #(
+  parameter int LANES = 2
+) (
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  scan_en,
+
+  // Head beat of ingress
+  input  logic                  beat_valid,
+  input  logic [127:0]          beat_data,
+  input  logic [15:0]           beat_keep,
+  input  logic                  beat_first,
+  input  logic                  beat_last,
+  input  logic [8:0]            beat_flow,
+  input  logic                  beat_dir,
+  output logic                  beat_take,
+  input  logic                  beat_accepted,
+  input  logic                  segment_accepted,
+
+  // Context port
+  output logic                  ctx_read,
+  output logic [8:0]            ctx_read_flow,
+  input  logic [127:0]          ctx_load,
+  output logic                  ctx_push,
+  output logic [8:0]            ctx_push_flow,
+  output logic [127:0]          ctx_push_word,
+  input  logic                  ctx_push_ready,
+
+  // Flow clear
+  input  logic [8:0]            clear_flow,
+  input  logic                  clear_flow_queued,
+  output logic                  clear_flow_live,
+  input  logic                  clear_written,
+
+  // Extraction lanes
+  output logic [LANES-1:0]      lane_resumed,
+  output logic [3:0]            lane_start [LANES],
+  output logic [1:0]            lane_op [LANES],
+  output logic                  lane_proto,
+  output logic                  lane_dir,
+  output logic [8:0]            lane_flow,
+  output logic [127:0]          lane_beat,
+  output logic [19:0]           lane_resumed_id,
+  output logic [7:0]            lane_resumed_fc,
+  output logic [7:0]            lane_resumed_detail,
+  input  tpe_pkg::msg_rec_t     lane_record [LANES],
+
+  // Message records
+  output logic [LANES-1:0]      msg_valid,
+  output tpe_pkg::msg_rec_t     msg_rec [LANES],
+  input  logic                  msg_ready,
+
+  // Error events
+  output logic                  err_valid,
+  output tpe_pkg::event_t       err_event,
+  input  logic                  err_ready,
+
+  // Counter increments
+  output logic [2*tpe_pkg::COUNTERS-1:0] fe_count_inc
+);
+
+  import tpe_pkg::*;
+
+  // ==========================================================================
+  // Codes
+  // ==========================================================================
+
+  localparam logic [1:0] EVENT_NONE    = 2'd0;
+  localparam logic [1:0] EVENT_RELEASE = 2'd1;
+  localparam logic [1:0] EVENT_OTHER   = 2'd2;
+  localparam logic [1:0] EVENT_ERROR   = 2'd3;
+
+  localparam logic [1:0] END_UNIT      = 2'd0;
+  localparam logic [1:0] END_IDLE      = 2'd1;
+  localparam logic [1:0] END_HUNT      = 2'd2;
+  localparam logic [1:0] END_CANDIDATE = 2'd3;
+
+  localparam logic [1:0] OP_NONE       = 2'd3;
+
+  // Error slot codes
+  localparam logic [2:0] ERR_MBAP_PROTOCOL = 3'd1;
+  localparam logic [2:0] ERR_MBAP_LENGTH   = 3'd2;
+  localparam logic [2:0] ERR_DNP3_START    = 3'd3;
+  localparam logic [2:0] ERR_DNP3_LENGTH   = 3'd4;
+  localparam logic [2:0] ERR_LINK_CRC      = 3'd5;
+  localparam logic [2:0] ERR_BLOCK_CRC     = 3'd6;
+
+  // Half states
+  localparam logic [3:0] ST_IDLE      = 4'd0;
+  localparam logic [3:0] ST_MB_HEADER = 4'd1;
+  localparam logic [3:0] ST_MB_BODY   = 4'd2;
+  localparam logic [3:0] ST_MB_HUNT   = 4'd3;
+  localparam logic [3:0] ST_LINK      = 4'd4;
+  localparam logic [3:0] ST_CANDIDATE = 4'd5;
+  localparam logic [3:0] ST_HUNT      = 4'd6;
+  localparam logic [3:0] ST_FIRST     = 4'd8;
+  localparam logic [3:0] ST_LATER     = 4'd14;
+  localparam logic [3:0] ST_SKIP      = 4'd15;
+
+  localparam logic [4:0] LENGTH_BAD   = 5'd31;
+
+  localparam logic [15:0] POLY        = 16'hA6BC;
+  localparam logic [15:0] RESIDUE     = 16'h66C5;
+  // Register after the byte 0x05 from zero, for a hunt pair split over beats
+  localparam logic [15:0] CRC_AFTER_05 = 16'hEF26;
+
+  // ==========================================================================
+  // Context half layouts (63 bits)
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [7:0]  fcx;
+    logic [3:0]  seq;
+    logic [15:0] addr;
+    logic [1:0]  cls;
+    logic [15:0] crc;
+    logic [7:0]  dl;
+    logic [4:0]  blk;
+    logic [3:0]  st;
+  } data_half_t;
+
+  typedef struct packed {
+    logic [7:0]  dl;
+    logic [4:0]  b1;
+    logic        dir;
+    logic [15:0] addr;
+    logic [15:0] crc;
+    logic [8:0]  rem;
+    logic [3:0]  k;
+    logic [3:0]  st;
+  } link_half_t;
+
+  typedef struct packed {
+    logic [7:0]  fc;
+    logic [19:0] spare;
+    logic        lenhi;
+    logic        pid_bad;
+    logic [15:0] tid;
+    logic [8:0]  rem;
+    logic [3:0]  h;
+    logic [3:0]  st;
+  } mb_half_t;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [2:0] error;
+    logic       resumed;
+    logic [3:0] start;
+    logic [1:0] op;
+  } slot_t;
+
+  localparam slot_t SLOT_NONE = '0;
+
+  function automatic logic [15:0] step_forward(logic [15:0] r, int bytes);
+    logic [15:0] x;
+    x = r;
+    for (int i = 0; i < 8 * bytes; i++) begin
+      x = x[0] ? ((x >> 1) ^ POLY) : (x >> 1);
+    end
+    return x;
+  endfunction
+
+  function automatic logic [15:0] step_back(logic [15:0] r, int bytes);
+    logic [15:0] x;
+    logic        low;
+    x = r;
+    for (int i = 0; i < 8 * bytes; i++) begin
+      low = x[15];
+      x = low ? (x ^ POLY) : x;
+      x = {x[14:0], low};
+    end
+    return x;
+  endfunction
+
+  // Row masks of the register step over one whole beat of zero bytes
+  function automatic logic [255:0] forward_rows(int count);
+    logic [255:0] rows;
+    logic [15:0]  column;
+    rows = '0;
+    for (int j = 0; j < 16; j++) begin
+      column = step_forward(16'(1 << j), count);
+      for (int i = 0; i < 16; i++) begin
+        rows[16*i + j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [255:0] FORWARD_BEAT = forward_rows(16);
+
+  function automatic logic [15:0] onehot16(logic [4:0] position);
+    logic [15:0] v;
+    v = '0;
+    if (position < 5'd16) begin
+      v[position[3:0]] = 1'b1;
+    end
+    return v;
+  endfunction
+
+  function automatic logic [3:0] encode16(logic [15:0] v);
+    logic [3:0] e;
+    e = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (v[i]) begin
+        e = e | 4'(i);
+      end
+    end
+    return e;
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
+  // ==========================================================================
+  // Stage 1: beat scan
+  // ==========================================================================
+
+  logic [127:0] scan_beat;
+  logic [4:0]   scan_count;
+  logic [15:0]  scan_prefix [16];
+  logic [1:0]   scan_mb_event [16];
+  logic [15:0]  scan_mb_protocol_error;
+  logic [15:0]  scan_mb_next [16];
+  logic [1:0]   scan_mb_end [16];
+  logic [8:0]   scan_mb_remaining [16];
+  logic [4:0]   scan_mr_pid_bad;
+  logic [4:0]   scan_mr_length_bad;
+  logic [4:0]   scan_mr_length_below3;
+  logic [15:0]  scan_mr_next [5];
+  logic [8:0]   scan_mr_remaining [5];
+  logic [4:0]   scan_mr_at_end;
+  logic [1:0]   scan_fr_event [16];
+  logic [1:0]   scan_fr_detail [16];
+  logic [15:0]  scan_fr_next [16];
+  logic [15:0]  scan_fr_next_hunt;
+  logic [1:0]   scan_fr_end [16];
+  logic [8:0]   scan_fr_remaining [16];
+  logic [4:0]   scan_fr_block1 [16];
+  logic [7:0]   scan_fr_data_left [16];
+  logic [4:0]   scan_fr_block_left [16];
+  logic [1:0]   scan_fr_class [16];
+  logic [1:0]   scan_hu_event [16];
+  logic [1:0]   scan_hu_detail [16];
+  logic [15:0]  scan_hu_next [16];
+  logic [15:0]  scan_hu_next_hunt;
+  logic [1:0]   scan_hu_end [16];
+  logic [3:0]   scan_hu_start [16];
+  logic [15:0]  scan_hu_prev05;
+  logic [15:0]  scan_fr_third;
+  logic [15:0]  scan_hu_third;
+  logic [1:0]   scan_lr_length_bad;
+  logic [8:0]   scan_lr_remaining [2];
+  logic [15:0]  scan_lr_next [2];
+  logic [1:0]   scan_lr_at_end;
+  logic [4:0]   scan_lr_block1 [2];
+  logic [7:0]   scan_lr_data_left [2];
+  logic         scan_dnp3_at_start;
+  logic         scan_modbus_at_start;
+
+  beat_scan u_scan (
+    .data              (beat_data),
+    .keep              (beat_keep),
+    .dir               (beat_dir),
+    .beat              (scan_beat),
+    .count             (scan_count),
+    .crc_prefix        (scan_prefix),
+    .mb_event          (scan_mb_event),
+    .mb_protocol_error (scan_mb_protocol_error),
+    .mb_next           (scan_mb_next),
+    .mb_end            (scan_mb_end),
+    .mb_remaining      (scan_mb_remaining),
+    .mr_pid_bad        (scan_mr_pid_bad),
+    .mr_length_bad     (scan_mr_length_bad),
+    .mr_length_below3  (scan_mr_length_below3),
+    .mr_next           (scan_mr_next),
+    .mr_remaining      (scan_mr_remaining),
+    .mr_at_end         (scan_mr_at_end),
+    .fr_event          (scan_fr_event),
+    .fr_detail         (scan_fr_detail),
+    .fr_next           (scan_fr_next),
+    .fr_next_hunt      (scan_fr_next_hunt),
+    .fr_end            (scan_fr_end),
+    .fr_remaining      (scan_fr_remaining),
+    .fr_block1         (scan_fr_block1),
+    .fr_data_left      (scan_fr_data_left),
+    .fr_block_left     (scan_fr_block_left),
+    .fr_class          (scan_fr_class),
+    .hu_event          (scan_hu_event),
+    .hu_detail         (scan_hu_detail),
+    .hu_next           (scan_hu_next),
+    .hu_next_hunt      (scan_hu_next_hunt),
+    .hu_end            (scan_hu_end),
+    .hu_start          (scan_hu_start),
+    .hu_prev05         (scan_hu_prev05),
+    .fr_third          (scan_fr_third),
+    .hu_third          (scan_hu_third),
+    .lr_length_bad     (scan_lr_length_bad),
+    .lr_remaining      (scan_lr_remaining),
+    .lr_next           (scan_lr_next),
+    .lr_at_end         (scan_lr_at_end),
+    .lr_block1         (scan_lr_block1),
+    .lr_data_left      (scan_lr_data_left),
+    .dnp3_at_start     (scan_dnp3_at_start),
+    .modbus_at_start   (scan_modbus_at_start)
+  );
+
+  // Stage 1 registers
+  logic         s1_valid;
+  logic         s1_fresh;
+  logic [127:0] s1_hold;
+  logic         s1_first;
+  logic         s1_last;
+  logic [8:0]   s1_flow;
+  logic         s1_dir;
+  logic         s1_cont_valid;
+  logic         s1_cont_hunt;
+  logic [15:0]  s1_cont_node;
+
+  logic [127:0] s1_beat;
+  logic [4:0]   s1_count;
+  logic [15:0]  s1_prefix [16];
+  logic [1:0]   s1_mb_event [16];
+  logic [15:0]  s1_mb_protocol_error;
+  logic [15:0]  s1_mb_next [16];
+  logic [1:0]   s1_mb_end [16];
+  logic [8:0]   s1_mb_remaining [16];
+  logic [4:0]   s1_mr_pid_bad;
+  logic [4:0]   s1_mr_length_bad;
+  logic [4:0]   s1_mr_length_below3;
+  logic [15:0]  s1_mr_next [5];
+  logic [8:0]   s1_mr_remaining [5];
+  logic [4:0]   s1_mr_at_end;
+  logic [1:0]   s1_fr_event [16];
+  logic [1:0]   s1_fr_detail [16];
+  logic [15:0]  s1_fr_next [16];
+  logic [15:0]  s1_fr_next_hunt;
+  logic [1:0]   s1_fr_end [16];
+  logic [8:0]   s1_fr_remaining [16];
+  logic [4:0]   s1_fr_block1 [16];
+  logic [7:0]   s1_fr_data_left [16];
+  logic [4:0]   s1_fr_block_left [16];
+  logic [1:0]   s1_fr_class [16];
+  logic [1:0]   s1_hu_event [16];
+  logic [1:0]   s1_hu_detail [16];
+  logic [15:0]  s1_hu_next [16];
+  logic [15:0]  s1_hu_next_hunt;
+  logic [1:0]   s1_hu_end [16];
+  logic [3:0]   s1_hu_start [16];
+  logic [15:0]  s1_hu_prev05;
+  logic [15:0]  s1_fr_third;
+  logic [15:0]  s1_hu_third;
+  logic [1:0]   s1_lr_length_bad;
+  logic [8:0]   s1_lr_remaining [2];
+  logic [15:0]  s1_lr_next [2];
+  logic [1:0]   s1_lr_at_end;
+  logic [4:0]   s1_lr_block1 [2];
+  logic [7:0]   s1_lr_data_left [2];
+  logic         s1_dnp3_at_start;
+  logic         s1_modbus_at_start;
+
+  logic         s1_load;
+  logic         s1_clk;
+
+  tpe_clock_gate u_s1_gate (
+    .clk         (core_clk),
+    .enable      (s1_load),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_first              <= beat_first;
+    s1_last               <= beat_last;
+    s1_flow               <= beat_flow;
+    s1_dir                <= beat_dir;
+    s1_beat               <= scan_beat;
+    s1_count              <= scan_count;
+    s1_mb_protocol_error  <= scan_mb_protocol_error;
+    s1_mr_pid_bad         <= scan_mr_pid_bad;
+    s1_mr_length_bad      <= scan_mr_length_bad;
+    s1_mr_length_below3   <= scan_mr_length_below3;
+    s1_mr_at_end          <= scan_mr_at_end;
+    s1_fr_next_hunt       <= scan_fr_next_hunt;
+    s1_hu_next_hunt       <= scan_hu_next_hunt;
+    s1_hu_prev05          <= scan_hu_prev05;
+    s1_fr_third           <= scan_fr_third;
+    s1_hu_third           <= scan_hu_third;
+    s1_lr_length_bad      <= scan_lr_length_bad;
+    s1_lr_at_end          <= scan_lr_at_end;
+    s1_dnp3_at_start      <= scan_dnp3_at_start;
+    s1_modbus_at_start    <= scan_modbus_at_start;
+    for (int i = 0; i < 16; i++) begin
+      s1_prefix[i]        <= scan_prefix[i];
+      s1_mb_event[i]      <= scan_mb_event[i];
+      s1_mb_next[i]       <= scan_mb_next[i];
+      s1_mb_end[i]        <= scan_mb_end[i];
+      s1_mb_remaining[i]  <= scan_mb_remaining[i];
+      s1_fr_event[i]      <= scan_fr_event[i];
+      s1_fr_detail[i]     <= scan_fr_detail[i];
+      s1_fr_next[i]       <= scan_fr_next[i];
+      s1_fr_end[i]        <= scan_fr_end[i];
+      s1_fr_remaining[i]  <= scan_fr_remaining[i];
+      s1_fr_block1[i]     <= scan_fr_block1[i];
+      s1_fr_data_left[i]  <= scan_fr_data_left[i];
+      s1_fr_block_left[i] <= scan_fr_block_left[i];
+      s1_fr_class[i]      <= scan_fr_class[i];
+      s1_hu_event[i]      <= scan_hu_event[i];
+      s1_hu_detail[i]     <= scan_hu_detail[i];
+      s1_hu_next[i]       <= scan_hu_next[i];
+      s1_hu_end[i]        <= scan_hu_end[i];
+      s1_hu_start[i]      <= scan_hu_start[i];
+    end
+    for (int i = 0; i < 5; i++) begin
+      s1_mr_next[i]      <= scan_mr_next[i];
+      s1_mr_remaining[i] <= scan_mr_remaining[i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      s1_lr_remaining[i] <= scan_lr_remaining[i];
+      s1_lr_next[i]      <= scan_lr_next[i];
+      s1_lr_block1[i]    <= scan_lr_block1[i];
+      s1_lr_data_left[i] <= scan_lr_data_left[i];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: context selection
+  // ==========================================================================
+
+  logic         cur_live;
+  logic         cur_open;
+  logic         cur_pending;
+  logic [8:0]   cur_flow;
+  logic         cur_dir;
+  logic [62:0]  cur_act;
+  logic [62:0]  cur_pas;
+  logic [1:0]   cur_proto;
+  logic [3:0]   cur_defer;
+  logic         cur_orig_canonical;
+  logic [3:0]   cur_orig_state;
+  logic         cur_dirty;
+
+  logic [62:0]  cur_act_fixed;
+  logic [15:0]  cur_crc_fixed;
+  logic         cur_hit;
+  logic         continuing;
+  logic [127:0] ctx_word;
+  logic [62:0]  act_in;
+  logic [62:0]  pas_in;
+  logic [1:0]   proto_in;
+
+  dnp3_crc_unshift u_unshift (
+    .value  (cur_act[32:17]),
+    .bytes  (cur_defer),
+    .result (cur_crc_fixed)
+  );
+
+  always_comb begin
+    cur_act_fixed = cur_act;
+    cur_act_fixed[32:17] = cur_crc_fixed;
+  end
+
+  assign cur_hit    = cur_live && (cur_flow == s1_flow);
+  assign continuing = !s1_first || s1_cont_valid;
+  assign ctx_word   = s1_fresh ? ctx_load : s1_hold;
+
+  always_comb begin
+    if (continuing || (cur_hit && (cur_dir == s1_dir))) begin
+      act_in   = cur_act;
+      pas_in   = cur_pas;
+      proto_in = cur_proto;
+    end else if (cur_hit) begin
+      act_in   = cur_pas;
+      pas_in   = cur_act_fixed;
+      proto_in = cur_proto;
+    end else begin
+      act_in   = s1_dir ? ctx_word[125:63] : ctx_word[62:0];
+      pas_in   = s1_dir ? ctx_word[62:0] : ctx_word[125:63];
+      proto_in = ctx_word[127:126];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: protocol detection
+  // ==========================================================================
+
+  logic        first_pass;
+  logic        detect_test;
+  logic        found_dnp3;
+  logic        found_modbus;
+  logic [1:0]  proto_eff;
+  logic [62:0] act_eff;
+  logic [62:0] pas_eff;
+  logic        dnp3;
+  logic        skip_beat;
+  logic        unknown_segment;
+  logic        other_changed;
+
+  assign first_pass   = !s1_cont_valid;
+  assign detect_test  = first_pass && s1_first &&
+                        (!proto_in[1] || (!proto_in[0] && (act_in[3:0] == ST_MB_HUNT)));
+  assign found_dnp3   = detect_test && s1_dnp3_at_start;
+  assign found_modbus = detect_test && !s1_dnp3_at_start && s1_modbus_at_start;
+
+  always_comb begin
+    proto_eff = proto_in;
+    act_eff   = act_in;
+    pas_eff   = pas_in;
+    if (found_dnp3) begin
+      proto_eff = 2'b11;
+      act_eff   = '0;
+      pas_eff   = '0;
+      if (proto_in[1]) begin
+        pas_eff[3:0] = ST_HUNT;
+      end
+    end else if (found_modbus) begin
+      proto_eff = 2'b10;
+      act_eff   = '0;
+      if (!proto_in[1]) begin
+        pas_eff = '0;
+      end
+    end
+  end
+
+  assign dnp3            = proto_eff[0];
+  assign skip_beat       = !proto_eff[1] || (s1_count == 5'd0) ||
+                           (!dnp3 && (act_eff[3:0] == ST_MB_HUNT) && first_pass);
+  assign unknown_segment = detect_test && !proto_in[1] && !found_dnp3 && !found_modbus;
+  assign other_changed   = found_dnp3 || (found_modbus && !proto_in[1]);
+
+  // ==========================================================================
+  // Stage 2: beat views
+  // ==========================================================================
+
+  logic [7:0]  byte_at [32];
+  logic [31:0] present;
+  logic [15:0] check [16];
+  logic [15:0] start_crc [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      byte_at[i] = 8'h00;
+      present[i] = (i < 16) && (5'(i) < s1_count);
+      if (i < 16) begin
+        byte_at[i] = s1_beat[8*(i%16) +: 8];
+      end
+    end
+    for (int q = 0; q < 16; q++) begin
+      check[q] = s1_prefix[q] ^ step_back(RESIDUE, q + 1);
+    end
+    for (int p = 0; p < 32; p++) begin
+      start_crc[p] = 16'h0000;
+      if ((p >= 1) && (p <= 16)) begin
+        start_crc[p] = s1_prefix[(p-1)%16];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: carried unit view
+  // ==========================================================================
+
+  // unit_byte[o] is the byte at offset o of the unit carried into the beat
+  // (link header, data block or MBAP header), for offsets at or past its shift.
+  logic [3:0]  unit_shift;
+  logic [7:0]  unit_byte [16];
+  logic [15:0] unit_present;
+
+  always_comb begin
+    case (act_eff[3:0])
+      ST_LINK, ST_CANDIDATE, ST_MB_HEADER: unit_shift = act_eff[7:4];
+      ST_HUNT:                             unit_shift = 4'd1;
+      default:                             unit_shift = (act_eff[3:0] >= ST_FIRST) &&
+                                                        (act_eff[3:0] <= ST_FIRST + 4'd5) ?
+                                                        act_eff[3:0] - ST_FIRST : 4'd0;
+    endcase
+    for (int o = 0; o < 16; o++) begin
+      unit_byte[o]    = 8'h00;
+      unit_present[o] = 1'b0;
+      for (int s = 0; s <= o; s++) begin
+        if (unit_shift == 4'(s)) begin
+          unit_byte[o]    = byte_at[o-s];
+          unit_present[o] = present[o-s];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: DNP3 unit carried into the beat
+  // ==========================================================================
+
+  logic [62:0] resume_act;
+  logic [15:0] resume_crc;
+  logic [15:0] crc_equal;
+
+  // A hunt pair split over the beat boundary becomes a candidate at offset 1
+  always_comb begin
+    resume_act = act_eff;
+    resume_crc = act_eff[32:17];
+    if ((act_eff[3:0] == ST_HUNT) && act_eff[4] && (byte_at[0] == 8'h64)) begin
+      resume_act      = '0;
+      resume_act[3:0] = ST_CANDIDATE;
+      resume_act[7:4] = 4'd1;
+      resume_crc      = CRC_AFTER_05;
+    end
+    for (int q = 0; q < 16; q++) begin
+      crc_equal[q] = resume_crc == check[q];
+    end
+  end
+
+  // First block fields
+  logic [2:0]  fb_phase;
+  logic [4:0]  fb_avail;
+  logic [7:0]  fb_value [5];
+  logic        fb_dir;
+  logic [15:0] fb_addr;
+  logic        fb_tfir;
+  logic        fb_afir;
+  logic [3:0]  fb_seq;
+  logic [1:0]  fb_cls;
+  logic [7:0]  fb_fcx;
+  logic        fb_iin_room;
+  logic [1:0]  fb_class_now;
+  logic        fb_tfir_now;
+  logic        fb_afir_now;
+  logic [3:0]  fb_seq_out;
+  logic [1:0]  fb_cls_out;
+  logic [7:0]  fb_fcx_out;
+  logic [2:0]  fb_phase_out;
+
+  dnp3_classify u_classify_resume (
+    .from_master     (fb_dir),
+    .destination     (fb_addr),
+    .fields_present  (1'b1),
+    .block_holds_iin (fb_iin_room),
+    .transport_fir   (fb_tfir_now),
+    .application_fir (fb_afir_now),
+    .function_code   (fb_value[2]),
+    .op              (fb_class_now)
+  );
+
+  assign fb_tfir_now = fb_avail[0] ? fb_value[0][6] : fb_tfir;
+  assign fb_afir_now = fb_avail[1] ? fb_value[1][7] : fb_afir;
+
+  always_comb begin
+    fb_seq_out  = fb_avail[1] ? fb_value[1][3:0] : fb_seq;
+    fb_cls_out  = fb_cls;
+    fb_fcx_out  = fb_fcx;
+    if (fb_phase <= 3'd2) begin
+      fb_cls_out = OP_NONE;
+      fb_fcx_out = {5'd0, fb_afir_now, fb_tfir_now, fb_dir};
+    end
+    if (fb_avail[2]) begin
+      fb_cls_out = fb_class_now;
+      fb_fcx_out = fb_value[2];
+    end
+    if (fb_avail[4] && (fb_cls_out == OP_LOOKUP)) begin
+      fb_fcx_out = fb_value[4];
+    end
+    fb_phase_out = fb_phase;
+    for (int o = 0; o < 5; o++) begin
+      if (fb_avail[o]) begin
+        fb_phase_out = 3'(o + 1);
+      end
+    end
+  end
+
+  // Capture inputs, from the link header or from the data block
+  always_comb begin
+    // Each state uses only some fields of its view of the half
+    // verilator lint_off UNUSEDSIGNAL
+    link_half_t  link;
+    data_half_t  data;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [3:0]  k;
+    logic        dir_now;
+    logic [7:0]  addr_low;
+    logic [7:0]  addr_high;
+    logic [4:0]  block1;
+    logic [2:0]  phase;
+
+    link      = link_half_t'(resume_act);
+    data      = data_half_t'(resume_act);
+    k         = link.k;
+    dir_now   = unit_present[3] ? unit_byte[3][7] : link.dir;
+    addr_low  = unit_present[dir_now ? 4 : 6] ? unit_byte[dir_now ? 4 : 6] : link.addr[7:0];
+    addr_high = unit_present[dir_now ? 5 : 7] ? unit_byte[dir_now ? 5 : 7] : link.addr[15:8];
+    block1    = link.b1;
+    if ((k <= 4'd2) && unit_present[2]) begin
+      block1 = (k == 4'd1) ? s1_lr_block1[0] : s1_lr_block1[1];
+    end
+    phase = ((resume_act[3:0] >= ST_FIRST) && (resume_act[3:0] <= ST_FIRST + 4'd5)) ?
+            3'(resume_act[3:0] - ST_FIRST) : 3'd5;
+
+    if ((resume_act[3:0] == ST_LINK) || (resume_act[3:0] == ST_CANDIDATE)) begin
+      for (int o = 0; o < 5; o++) begin
+        fb_value[o] = unit_byte[10+o];
+        fb_avail[o] = unit_present[10+o] && (5'(o) < block1);
+      end
+      fb_phase    = 3'd0;
+      fb_dir      = dir_now;
+      fb_addr     = {addr_high, addr_low};
+      fb_tfir     = 1'b0;
+      fb_afir     = 1'b0;
+      fb_seq      = 4'd0;
+      fb_cls      = OP_NONE;
+      fb_fcx      = 8'h00;
+      fb_iin_room = block1 >= 5'd5;
+    end else begin
+      for (int o = 0; o < 5; o++) begin
+        fb_value[o] = unit_byte[o];
+        fb_avail[o] = (3'(o) >= phase) && unit_present[o] &&
+                      (6'(o) + 6'd2 < 6'(data.blk) + 6'(phase));
+      end
+      fb_phase    = phase;
+      fb_dir      = data.fcx[0];
+      fb_addr     = data.addr;
+      fb_tfir     = data.fcx[1];
+      fb_afir     = data.fcx[2];
+      fb_seq      = data.seq;
+      fb_cls      = data.cls;
+      fb_fcx      = data.fcx;
+      fb_iin_room = 6'(data.blk) + 6'(phase) >= 6'd7;
+    end
+  end
+
+  logic [15:0] dr_node;
+  logic        dr_node_hunt;
+  slot_t       dr_slot0;
+  slot_t       dr_slot1;
+  logic [1:0]  dr_end;
+  logic [62:0] dr_end_act;
+  logic        dr_end_crc;
+  logic [15:0] dr_end_v;
+  logic [19:0] dr_id;
+  logic [7:0]  dr_fc;
+  logic [7:0]  dr_detail;
+
+  always_comb begin
+    // Each state uses only some fields of its view of the half
+    // verilator lint_off UNUSEDSIGNAL
+    link_half_t  link;
+    data_half_t  data;
+    // verilator lint_on UNUSEDSIGNAL
+    data_half_t  next_data;
+    link_half_t  next_link;
+    logic [3:0]  k;
+    logic        candidate;
+    logic        error1;
+    logic        error2;
+    logic        length_here;
+    logic        length_bad;
+    logic        done;
+    logic        pass;
+    logic [4:0]  block1;
+    logic [7:0]  data_left;
+    logic [8:0]  remaining;
+    logic [15:0] next_node;
+    logic        at_end;
+    logic [4:0]  hunt_from;
+    logic        dir_now;
+    logic [7:0]  addr_low;
+    logic [7:0]  addr_high;
+    logic [5:0]  block_end;
+    logic [4:0]  block_start;
+    logic        pair_ok;
+    logic        first_block;
+    logic        skipping;
+    logic        block_ok;
+    logic        skip_after;
+    logic [4:0]  next_len;
+    logic [5:0]  second_end;
+    logic [7:0]  data_left_after;
+
+    link      = link_half_t'(resume_act);
+    data      = data_half_t'(resume_act);
+    next_data = '0;
+    next_link = '0;
+
+    dr_node      = '0;
+    dr_node_hunt = 1'b0;
+    dr_slot0     = SLOT_NONE;
+    dr_slot1     = SLOT_NONE;
+    dr_end       = END_UNIT;
+    dr_end_act   = '0;
+    dr_end_crc   = 1'b0;
+    dr_end_v     = resume_crc;
+
+    k               = link.k;
+    candidate       = resume_act[3:0] == ST_CANDIDATE;
+    error1          = 1'b0;
+    error2          = 1'b0;
+    length_here     = (k <= 4'd2) && unit_present[2];
+    length_bad      = 1'b0;
+    done            = 1'b0;
+    pass            = 1'b0;
+    block1          = link.b1;
+    data_left       = link.dl;
+    remaining       = link.rem - 9'(s1_count);
+    next_node       = (link.rem < 9'(s1_count)) ? onehot16(link.rem[4:0]) : 16'h0000;
+    at_end          = link.rem == 9'(s1_count);
+    hunt_from       = 5'd0;
+    dir_now         = link.dir;
+    addr_low        = link.addr[7:0];
+    addr_high       = link.addr[15:8];
+    block_end       = 6'd0;
+    block_start     = 5'd10 - 5'(k);
+    pair_ok         = 1'b0;
+    first_block     = 1'b0;
+    skipping        = 1'b0;
+    block_ok        = 1'b0;
+    skip_after      = 1'b0;
+    next_len        = 5'd0;
+    second_end      = 6'd0;
+    data_left_after = 8'd0;
+
+    dr_id     = {data.addr, data.seq};
+    dr_fc     = data.fcx;
+    dr_detail = 8'h00;
+
+    if ((resume_act[3:0] == ST_LINK) || (resume_act[3:0] == ST_CANDIDATE)) begin
+      // Length byte in this beat
+      if (length_here) begin
+        block1     = (k == 4'd1) ? s1_lr_block1[0]    : s1_lr_block1[1];
+        data_left  = (k == 4'd1) ? s1_lr_data_left[0] : s1_lr_data_left[1];
+        remaining  = (k == 4'd1) ? s1_lr_remaining[0] : s1_lr_remaining[1];
+        next_node  = (k == 4'd1) ? s1_lr_next[0]      : s1_lr_next[1];
+        at_end     = (k == 4'd1) ? s1_lr_at_end[0]    : s1_lr_at_end[1];
+        length_bad = (k == 4'd1) ? s1_lr_length_bad[0] : s1_lr_length_bad[1];
+      end else if (k >= 4'd3) begin
+        length_bad = link.b1 == LENGTH_BAD;
+      end
+      error1 = !candidate && (k == 4'd1) && (unit_byte[1] != 8'h64);
+      error2 = !candidate && !error1 && length_here && length_bad;
+      done   = unit_present[9];
+      pass   = done && crc_equal[4'd9 - k] && !length_bad;
+
+      // Control byte and outstation address
+      if (unit_present[3]) begin
+        dir_now = unit_byte[3][7];
+      end
+      if (unit_present[dir_now ? 4 : 6]) begin
+        addr_low = unit_byte[dir_now ? 4 : 6];
+      end
+      if (unit_present[dir_now ? 5 : 7]) begin
+        addr_high = unit_byte[dir_now ? 5 : 7];
+      end
+
+      block_end = 6'd11 - 6'(k) + 6'(block1);
+      pair_ok   = start_crc[block_start] == check[block_end[3:0]];
+
+      if (error1) begin
+        hunt_from = 5'd0;
+      end else if (error2) begin
+        hunt_from = 5'd3 - 5'(k);
+      end else begin
+        hunt_from = 5'd10 - 5'(k);
+      end
+
+      if (error1 || error2 || (done && !pass)) begin
+        if (error1) begin
+          dr_slot0.kind  = EVENT_ERROR;
+          dr_slot0.error = ERR_DNP3_START;
+        end else if (error2) begin
+          dr_slot0.kind  = EVENT_ERROR;
+          dr_slot0.error = ERR_DNP3_LENGTH;
+        end else if (!candidate) begin
+          dr_slot0.kind  = EVENT_ERROR;
+          dr_slot0.error = ERR_LINK_CRC;
+        end
+        if (hunt_from < s1_count) begin
+          dr_node      = onehot16(hunt_from);
+          dr_node_hunt = 1'b1;
+        end else begin
+          dr_end = END_HUNT;
+        end
+      end else if (pass && ((block1 == 5'd0) || (block_end < 6'(s1_count)))) begin
+        // Frame ends in this beat
+        if (block1 == 5'd0) begin
+          dr_slot0.kind = EVENT_OTHER;
+        end else if (!pair_ok) begin
+          dr_slot0.kind  = EVENT_ERROR;
+          dr_slot0.error = ERR_BLOCK_CRC;
+        end else if (fb_cls_out == OP_NONE) begin
+          dr_slot0.kind = EVENT_OTHER;
+        end else begin
+          dr_slot0.kind    = EVENT_RELEASE;
+          dr_slot0.resumed = 1'b1;
+          dr_slot0.op      = fb_cls_out;
+        end
+        dr_node = next_node;
+        if (at_end) begin
+          dr_end = END_IDLE;
+        end
+      end else if (pass) begin
+        // First block runs past the beat
+        next_data.st   = ST_FIRST + 4'(fb_phase_out);
+        next_data.blk  = 5'(6'(block1) + 6'd2 + 6'(block_start) - 6'(s1_count));
+        next_data.dl   = data_left;
+        next_data.cls  = fb_cls_out;
+        next_data.addr = {addr_high, addr_low};
+        next_data.seq  = fb_seq_out;
+        next_data.fcx  = fb_fcx_out;
+        dr_end_act     = 63'(next_data);
+        dr_end_crc     = 1'b1;
+        dr_end_v       = start_crc[block_start];
+      end else begin
+        // Link header still open
+        next_link.st   = resume_act[3:0];
+        next_link.k    = k + 4'(s1_count);
+        next_link.dir  = dir_now;
+        next_link.addr = {addr_high, addr_low};
+        next_link.b1   = link.b1;
+        next_link.dl   = link.dl;
+        next_link.rem  = 9'd0;
+        if (length_here) begin
+          next_link.b1 = length_bad ? LENGTH_BAD : block1;
+          next_link.dl = data_left;
+        end
+        if (length_here || (k >= 4'd3)) begin
+          next_link.rem = remaining;
+        end
+        dr_end_act = 63'(next_link);
+        dr_end_crc = 1'b1;
+        dr_end_v   = resume_crc;
+      end
+
+      dr_id     = {addr_high, addr_low, fb_seq_out};
+      dr_fc     = (fb_cls_out == OP_LOOKUP) ? 8'h81 : fb_fcx_out;
+      dr_detail = (fb_cls_out == OP_LOOKUP) ? fb_fcx_out : 8'h00;
+
+    end else if (resume_act[3:0] >= ST_FIRST) begin
+      // Data blocks
+      first_block = resume_act[3:0] <= ST_FIRST + 4'd5;
+      skipping    = resume_act[3:0] == ST_SKIP;
+      block_end   = 6'(data.blk) - 6'd1;
+      block_ok    = crc_equal[block_end[3:0]];
+
+      next_len        = (data.dl > 8'd16) ? 5'd18 : (data.dl[4:0] + 5'd2);
+      data_left_after = (data.dl > 8'd16) ? (data.dl - 8'd16) : 8'd0;
+      second_end      = block_end + 6'(next_len);
+      skip_after      = skipping || !block_ok;
+      pair_ok         = start_crc[5'(block_end) + 5'd1] == check[second_end[3:0]];
+
+      if (data.blk <= 5'(s1_count)) begin
+        if (!skipping) begin
+          if (!block_ok) begin
+            dr_slot0.kind  = EVENT_ERROR;
+            dr_slot0.error = ERR_BLOCK_CRC;
+          end else if (first_block) begin
+            if (fb_cls_out == OP_NONE) begin
+              dr_slot0.kind = EVENT_OTHER;
+            end else begin
+              dr_slot0.kind    = EVENT_RELEASE;
+              dr_slot0.resumed = 1'b1;
+              dr_slot0.op      = fb_cls_out;
+            end
+          end
+        end
+        if (data.dl == 8'd0) begin
+          if (data.blk < 5'(s1_count)) begin
+            dr_node = onehot16(data.blk);
+          end else begin
+            dr_end = END_IDLE;
+          end
+        end else if (second_end < 6'(s1_count)) begin
+          if (!skip_after && !pair_ok) begin
+            dr_slot1.kind  = EVENT_ERROR;
+            dr_slot1.error = ERR_BLOCK_CRC;
+          end
+          if (second_end + 6'd1 < 6'(s1_count)) begin
+            dr_node = onehot16(5'(second_end + 6'd1));
+          end else begin
+            dr_end = END_IDLE;
+          end
+        end else begin
+          // Next block runs past the beat
+          next_data.st  = skip_after ? ST_SKIP : ST_LATER;
+          next_data.blk = 5'(second_end + 6'd1 - 6'(s1_count));
+          next_data.dl  = data_left_after;
+          dr_end_act    = 63'(next_data);
+          dr_end_crc    = !skip_after;
+          dr_end_v      = start_crc[5'(block_end) + 5'd1];
+        end
+      end else begin
+        next_data     = data;
+        next_data.blk = data.blk - 5'(s1_count);
+        next_data.crc = 16'h0000;
+        if (first_block) begin
+          next_data.st  = ST_FIRST + 4'(fb_phase_out);
+          next_data.cls = fb_cls_out;
+          next_data.seq = fb_seq_out;
+          next_data.fcx = fb_fcx_out;
+        end
+        dr_end_act = 63'(next_data);
+        dr_end_crc = !skipping;
+        dr_end_v   = resume_crc;
+      end
+
+      dr_id     = {data.addr, fb_seq_out};
+      dr_fc     = (fb_cls_out == OP_LOOKUP) ? 8'h81 : fb_fcx_out;
+      dr_detail = (fb_cls_out == OP_LOOKUP) ? fb_fcx_out : 8'h00;
+
+    end else begin
+      // Frame boundary or hunt
+      dr_node[0]   = 1'b1;
+      dr_node_hunt = resume_act[3:0] == ST_HUNT;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: Modbus message carried into the beat
+  // ==========================================================================
+
+  logic [15:0] mr_node;
+  slot_t       mr_slot0;
+  logic [1:0]  mr_end;
+  logic [62:0] mr_end_act;
+  logic [19:0] mr_id;
+  logic [7:0]  mr_fc;
+  logic [7:0]  mr_detail;
+
+  always_comb begin
+    // Each state uses only some fields of its view of the half
+    // verilator lint_off UNUSEDSIGNAL
+    mb_half_t    mb;
+    mb_half_t    next_mb;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [3:0]  h;
+    logic [2:0]  index;
+    logic        pid_bad;
+    logic        length_bad;
+    logic        below3;
+    logic [15:0] next_node;
+    logic        at_end;
+    logic [8:0]  remaining;
+    logic        have5;
+    logic        have7;
+    logic        have8;
+    logic [7:0]  function_code;
+    logic        exception;
+    logic        error5;
+    logic        error7;
+    logic        release_now;
+    logic [15:0] tid;
+
+    mb      = mb_half_t'(act_eff);
+    next_mb = '0;
+    h       = mb.h;
+    index   = (h >= 4'd1) && (h <= 4'd5) ? 3'(h - 4'd1) : 3'd0;
+
+    mr_node    = '0;
+    mr_slot0   = SLOT_NONE;
+    mr_end     = END_UNIT;
+    mr_end_act = '0;
+
+    if (h <= 4'd5) begin
+      pid_bad    = mb.pid_bad || s1_mr_pid_bad[index];
+      length_bad = s1_mr_length_bad[index] || ((h == 4'd5) && mb.lenhi);
+      below3     = s1_mr_length_below3[index];
+      next_node  = s1_mr_next[index];
+      at_end     = s1_mr_at_end[index];
+      remaining  = s1_mr_remaining[index];
+      have5      = unit_present[5];
+    end else begin
+      pid_bad    = 1'b0;
+      length_bad = 1'b0;
+      below3     = (h == 4'd6) ? (mb.rem < 9'd3) : (mb.rem < 9'd2);
+      next_node  = (mb.rem < 9'(s1_count)) ? onehot16(mb.rem[4:0]) : 16'h0000;
+      at_end     = mb.rem == 9'(s1_count);
+      remaining  = mb.rem - 9'(s1_count);
+      have5      = 1'b1;
+    end
+    function_code = (h <= 4'd7) ? unit_byte[7] : mb.fc;
+    have7         = (h == 4'd8) || unit_present[7];
+    have8         = unit_present[8];
+    exception     = s1_dir && function_code[7];
+    error5        = (h <= 4'd5) && have5 && (pid_bad || length_bad);
+    error7        = !error5 && (h <= 4'd7) && have7 && exception && below3;
+    release_now   = have5 && have7 && !error5 && !error7 && (!exception || have8);
+    tid           = (h == 4'd1) ? {mb.tid[15:8], unit_byte[1]} : mb.tid;
+
+    mr_id     = {4'h0, tid};
+    mr_fc     = function_code;
+    mr_detail = exception ? unit_byte[8] : 8'h00;
+
+    case (act_eff[3:0])
+      ST_MB_BODY: begin
+        if (mb.rem < 9'(s1_count)) begin
+          mr_node = onehot16(mb.rem[4:0]);
+        end else if (mb.rem == 9'(s1_count)) begin
+          mr_end = END_IDLE;
+        end else begin
+          next_mb.st  = ST_MB_BODY;
+          next_mb.rem = mb.rem - 9'(s1_count);
+          mr_end_act  = 63'(next_mb);
+        end
+      end
+
+      ST_MB_HEADER: begin
+        if (error5 || error7) begin
+          mr_slot0.kind  = EVENT_ERROR;
+          mr_slot0.error = (error5 && pid_bad) ? ERR_MBAP_PROTOCOL : ERR_MBAP_LENGTH;
+          mr_end         = END_HUNT;
+        end else begin
+          if (release_now) begin
+            mr_slot0.kind    = EVENT_RELEASE;
+            mr_slot0.resumed = 1'b1;
+            mr_slot0.op      = s1_dir ? OP_LOOKUP : OP_INSERT;
+          end
+          if (have5 && (next_node != 16'h0000)) begin
+            mr_node = next_node;
+          end else if (have5 && at_end) begin
+            mr_end = END_IDLE;
+          end else if (release_now) begin
+            next_mb.st  = ST_MB_BODY;
+            next_mb.rem = remaining;
+            mr_end_act  = 63'(next_mb);
+          end else begin
+            next_mb.st      = ST_MB_HEADER;
+            next_mb.h       = h + 4'(s1_count);
+            next_mb.tid     = unit_present[1] ? tid : mb.tid;
+            next_mb.pid_bad = pid_bad;
+            next_mb.lenhi   = unit_present[4] ? (unit_byte[4] != 8'h00) : mb.lenhi;
+            next_mb.rem     = have5 ? remaining : 9'd0;
+            next_mb.fc      = have7 ? function_code : 8'h00;
+            mr_end_act      = 63'(next_mb);
+          end
+        end
+      end
+
+      default: begin
+        mr_node[0] = 1'b1;
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Stage 2: message and frame starts inside the beat
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [1:0]  event_kind;
+    logic [1:0]  detail;
+    logic [15:0] next;
+    logic        next_hunt;
+    logic [1:0]  end_kind;
+    logic [3:0]  start;
+    logic        prev05;
+  } node_t;
+
+  logic [15:0] node1;
+  logic        node1_hunt;
+  node_t       rec1;
+  node_t       rec2;
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic slot_t node_slot(node_t rec, logic is_dnp3, logic dir);
+    slot_t slot;
+    slot       = SLOT_NONE;
+    slot.kind  = rec.event_kind;
+    slot.start = rec.start;
+    if (is_dnp3) begin
+      slot.op    = rec.detail;
+      slot.error = ERR_DNP3_START + 3'(rec.detail);
+    end else begin
+      slot.op    = dir ? OP_LOOKUP : OP_INSERT;
+      slot.error = rec.detail[0] ? ERR_MBAP_PROTOCOL : ERR_MBAP_LENGTH;
+    end
+    return slot;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    if (skip_beat) begin
+      node1      = '0;
+      node1_hunt = 1'b0;
+    end else if (!first_pass) begin
+      node1      = s1_cont_node;
+      node1_hunt = s1_cont_hunt;
+    end else if (dnp3) begin
+      node1      = dr_node;
+      node1_hunt = dr_node_hunt;
+    end else begin
+      node1      = mr_node;
+      node1_hunt = 1'b0;
+    end
+  end
+
+  // Node table lookups, one-hot AND-OR
+  always_comb begin
+    rec1 = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (node1[i]) begin
+        if (!dnp3) begin
+          rec1.event_kind = rec1.event_kind | s1_mb_event[i];
+          rec1.detail     = rec1.detail | {1'b0, s1_mb_protocol_error[i]};
+          rec1.next       = rec1.next | s1_mb_next[i];
+          rec1.end_kind   = rec1.end_kind | s1_mb_end[i];
+          rec1.start      = rec1.start | 4'(i);
+        end else if (!node1_hunt) begin
+          rec1.event_kind = rec1.event_kind | s1_fr_event[i];
+          rec1.detail     = rec1.detail | s1_fr_detail[i];
+          rec1.next       = rec1.next | s1_fr_next[i];
+          rec1.next_hunt  = rec1.next_hunt | s1_fr_next_hunt[i];
+          rec1.end_kind   = rec1.end_kind | s1_fr_end[i];
+          rec1.start      = rec1.start | 4'(i);
+        end else begin
+          rec1.event_kind = rec1.event_kind | s1_hu_event[i];
+          rec1.detail     = rec1.detail | s1_hu_detail[i];
+          rec1.next       = rec1.next | s1_hu_next[i];
+          rec1.next_hunt  = rec1.next_hunt | s1_hu_next_hunt[i];
+          rec1.end_kind   = rec1.end_kind | s1_hu_end[i];
+          rec1.start      = rec1.start | s1_hu_start[i];
+          rec1.prev05     = rec1.prev05 | s1_hu_prev05[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    rec2 = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (rec1.next[i]) begin
+        if (!dnp3) begin
+          rec2.event_kind = rec2.event_kind | s1_mb_event[i];
+          rec2.detail     = rec2.detail | {1'b0, s1_mb_protocol_error[i]};
+          rec2.next       = rec2.next | s1_mb_next[i];
+          rec2.end_kind   = rec2.end_kind | s1_mb_end[i];
+          rec2.start      = rec2.start | 4'(i);
+        end else if (!rec1.next_hunt) begin
+          rec2.event_kind = rec2.event_kind | s1_fr_event[i];
+          rec2.detail     = rec2.detail | s1_fr_detail[i];
+          rec2.next       = rec2.next | s1_fr_next[i];
+          rec2.next_hunt  = rec2.next_hunt | s1_fr_next_hunt[i];
+          rec2.end_kind   = rec2.end_kind | s1_fr_end[i];
+          rec2.start      = rec2.start | 4'(i);
+        end else begin
+          rec2.event_kind = rec2.event_kind | s1_hu_event[i];
+          rec2.detail     = rec2.detail | s1_hu_detail[i];
+          rec2.next       = rec2.next | s1_hu_next[i];
+          rec2.next_hunt  = rec2.next_hunt | s1_hu_next_hunt[i];
+          rec2.end_kind   = rec2.end_kind | s1_hu_end[i];
+          rec2.start      = rec2.start | s1_hu_start[i];
+          rec2.prev05     = rec2.prev05 | s1_hu_prev05[i];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: state of the last unit that starts inside the beat
+  // ==========================================================================
+
+  logic        has_node1;
+  logic        has_node2;
+  // verilator lint_off UNUSEDSIGNAL
+  node_t       last_rec;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] last_onehot;
+  logic [7:0]  node_byte [15];
+  logic [14:0] node_present;
+  logic [3:0]  node_count;
+  logic [62:0] node_end_act;
+  logic        node_end_crc;
+  logic [15:0] node_end_v;
+
+  assign has_node1   = node1 != 16'h0000;
+  assign has_node2   = rec1.next != 16'h0000;
+  assign last_rec    = has_node2 ? rec2 : rec1;
+  assign last_onehot = onehot16({1'b0, last_rec.start});
+  assign node_count  = 4'(s1_count - {1'b0, last_rec.start});
+
+  always_comb begin
+    for (int o = 0; o < 15; o++) begin
+      node_byte[o]    = 8'h00;
+      node_present[o] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        if (last_onehot[i]) begin
+          node_byte[o]    = node_byte[o] | byte_at[i+o];
+          node_present[o] = node_present[o] | present[i+o];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    mb_half_t    next_mb;
+    link_half_t  next_link;
+    data_half_t  next_data;
+    logic        released;
+    logic [8:0]  mb_remaining;
+    logic [8:0]  fr_remaining;
+    logic [4:0]  fr_block1;
+    logic [7:0]  fr_data_left;
+    logic [4:0]  fr_block_left;
+    logic [1:0]  fr_class;
+    logic        dir_now;
+    logic [15:0] addr;
+    logic [4:0]  avail;
+    logic [2:0]  phase;
+    logic [15:0] block_crc;
+    logic [15:0] link_crc;
+
+    next_mb   = '0;
+    next_link = '0;
+    next_data = '0;
+
+    released      = 1'b0;
+    mb_remaining  = '0;
+    fr_remaining  = '0;
+    fr_block1     = '0;
+    fr_data_left  = '0;
+    fr_block_left = '0;
+    fr_class      = '0;
+    link_crc      = '0;
+    block_crc     = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (last_onehot[i]) begin
+        released      = released | (s1_mb_event[i] == EVENT_RELEASE);
+        mb_remaining  = mb_remaining | s1_mb_remaining[i];
+        fr_remaining  = fr_remaining | s1_fr_remaining[i];
+        fr_block1     = fr_block1 | s1_fr_block1[i];
+        fr_data_left  = fr_data_left | s1_fr_data_left[i];
+        fr_block_left = fr_block_left | s1_fr_block_left[i];
+        fr_class      = fr_class | s1_fr_class[i];
+        link_crc      = link_crc | start_crc[i];
+        block_crc     = block_crc | start_crc[i+10];
+      end
+    end
+
+    dir_now = node_byte[3][7];
+    addr    = dir_now ? {node_byte[5], node_byte[4]} : {node_byte[7], node_byte[6]};
+    for (int o = 0; o < 5; o++) begin
+      avail[o] = node_present[10+o] && (5'(o) < fr_block1);
+    end
+    phase = 3'd0;
+    for (int o = 0; o < 5; o++) begin
+      if (avail[o]) begin
+        phase = 3'(o + 1);
+      end
+    end
+
+    node_end_act = '0;
+    node_end_crc = 1'b0;
+    node_end_v   = link_crc;
+
+    case (last_rec.end_kind)
+      END_IDLE: begin
+        node_end_act = '0;
+      end
+
+      END_HUNT: begin
+        node_end_act[3:0] = dnp3 ? ST_HUNT : ST_MB_HUNT;
+        node_end_act[4]   = dnp3 && last_rec.prev05;
+      end
+
+      default: begin
+        if (!dnp3) begin
+          if (!node_present[5] || !released) begin
+            next_mb.st      = ST_MB_HEADER;
+            next_mb.h       = node_count;
+            next_mb.tid     = {node_byte[0], node_byte[1]};
+            next_mb.pid_bad = (node_byte[2] != 8'h00) || (node_byte[3] != 8'h00);
+            next_mb.lenhi   = node_byte[4] != 8'h00;
+            next_mb.rem     = node_present[5] ? mb_remaining : 9'd0;
+            next_mb.fc      = node_byte[7];
+          end else begin
+            next_mb.st  = ST_MB_BODY;
+            next_mb.rem = mb_remaining;
+          end
+          node_end_act = 63'(next_mb);
+        end else if (!node_present[9] || (last_rec.end_kind == END_CANDIDATE)) begin
+          next_link.st   = (last_rec.end_kind == END_CANDIDATE) ? ST_CANDIDATE : ST_LINK;
+          next_link.k    = node_count;
+          next_link.dir  = node_present[3] && dir_now;
+          next_link.addr = addr;
+          if (node_present[2]) begin
+            next_link.b1  = (node_byte[2] < 8'd5) ? LENGTH_BAD : fr_block1;
+            next_link.dl  = fr_data_left;
+            next_link.rem = fr_remaining;
+          end
+          node_end_act = 63'(next_link);
+          node_end_crc = 1'b1;
+          node_end_v   = link_crc;
+        end else begin
+          next_data.st   = ST_FIRST + 4'(phase);
+          next_data.blk  = fr_block_left;
+          next_data.dl   = fr_data_left;
+          next_data.addr = addr;
+          next_data.seq  = node_byte[11][3:0];
+          if (avail[2]) begin
+            next_data.cls = fr_class;
+            next_data.fcx = (avail[4] && (fr_class == OP_LOOKUP)) ? node_byte[14] : node_byte[12];
+          end else begin
+            next_data.cls = OP_NONE;
+            next_data.fcx = {5'd0, avail[1] && node_byte[11][7], avail[0] && node_byte[10][6],
+                             dir_now};
+          end
+          if (!avail[1]) begin
+            next_data.seq = 4'd0;
+          end
+          node_end_act = 63'(next_data);
+          node_end_crc = 1'b1;
+          node_end_v   = block_crc;
+        end
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Stage 2: step result
+  // ==========================================================================
+
+  logic [62:0] step_act;
+  logic [62:0] step_pas;
+  logic [1:0]  step_proto;
+  logic [3:0]  step_defer;
+  logic        step_cont;
+  logic        step_cont_hunt;
+  logic [15:0] step_cont_node;
+  slot_t       step_slot [4];
+  logic [19:0] step_id;
+  logic [7:0]  step_fc;
+  logic [7:0]  step_detail;
+
+  always_comb begin
+    logic [1:0]  end_kind;
+    logic [62:0] end_act;
+    logic        end_crc;
+    logic [15:0] end_v;
+    logic [15:0] final_crc;
+
+    step_pas   = pas_eff;
+    step_proto = proto_eff;
+    step_defer = 4'd0;
+
+    step_cont      = dnp3 && ((node1 & (node1_hunt ? s1_hu_third : s1_fr_third)) != '0);
+    step_cont_hunt = rec2.next_hunt;
+    step_cont_node = rec2.next;
+
+    step_slot[0] = SLOT_NONE;
+    step_slot[1] = SLOT_NONE;
+    if (!skip_beat && first_pass) begin
+      step_slot[0] = dnp3 ? dr_slot0 : mr_slot0;
+      step_slot[1] = dnp3 ? dr_slot1 : SLOT_NONE;
+    end
+    step_slot[2] = node_slot(rec1, dnp3, s1_dir);
+    step_slot[3] = node_slot(rec2, dnp3, s1_dir);
+
+    step_id     = dnp3 ? dr_id : mr_id;
+    step_fc     = dnp3 ? dr_fc : mr_fc;
+    step_detail = dnp3 ? dr_detail : mr_detail;
+
+    if (has_node1) begin
+      end_kind = END_UNIT;
+      end_act  = node_end_act;
+      end_crc  = node_end_crc;
+      end_v    = node_end_v;
+    end else begin
+      end_kind = dnp3 ? dr_end : mr_end;
+      end_act  = dnp3 ? dr_end_act : mr_end_act;
+      end_crc  = dnp3 && dr_end_crc;
+      end_v    = dr_end_v;
+      if (end_kind == END_IDLE) begin
+        end_act = '0;
+        end_crc = 1'b0;
+      end else if (end_kind == END_HUNT) begin
+        end_act      = '0;
+        end_act[3:0] = dnp3 ? ST_HUNT : ST_MB_HUNT;
+        end_crc      = 1'b0;
+      end
+    end
+
+    // The register is advanced over the whole zero-padded beat
+    for (int i = 0; i < 16; i++) begin
+      final_crc[i] = ^((end_v ^ s1_prefix[15]) & FORWARD_BEAT[16*i +: 16]);
+    end
+
+    if (skip_beat) begin
+      step_act = act_eff;
+    end else if (step_cont) begin
+      step_act = '0;
+    end else begin
+      step_act = end_act;
+      if (end_crc) begin
+        step_act[32:17] = final_crc;
+        step_defer      = 4'(5'd16 - s1_count);
+      end
+    end
+  end
+
+  // The table lookup must agree with the walked chain
+  always_ff @(posedge core_clk) begin
+    if (rst_n && s1_valid) begin
+      assert (step_cont == (has_node2 && (rec2.next != 16'h0000)));
+    end
+  end
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  logic        r2_ready;
+  logic        step;
+  logic        step_done;
+  logic        fix_stall;
+  logic        retire_stall;
+  logic        wb_changed;
+  logic        push_done;
+  logic        act_in_canonical;
+  logic        cur_canonical;
+
+  function automatic logic canonical(logic [62:0] half);
+    return (half[62:4] == '0) &&
+           ((half[3:0] == ST_IDLE) || (half[3:0] == ST_MB_HUNT) || (half[3:0] == ST_HUNT));
+  endfunction
+
+  assign cur_canonical    = canonical(cur_act);
+  assign act_in_canonical = canonical(act_in);
+  assign wb_changed       = cur_dirty || !cur_orig_canonical || !cur_canonical ||
+                            (cur_act[3:0] != cur_orig_state);
+  assign push_done        = cur_pending && (!wb_changed || ctx_push_ready);
+
+  // A new segment may replace the context only once the previous one has
+  // been written back, unless it continues that same flow.
+  assign fix_stall    = s1_first && first_pass && cur_hit && (cur_dir == s1_dir) &&
+                        (cur_defer != 4'd0);
+  assign retire_stall = s1_first && first_pass && !cur_hit && cur_pending && !push_done;
+  assign step         = s1_valid && r2_ready && !fix_stall && !retire_stall;
+  assign step_done    = step && !step_cont;
+  assign beat_take    = beat_valid && (!s1_valid || step_done);
+  assign s1_load      = beat_take;
+
+  assign ctx_read      = beat_take && beat_first;
+  assign ctx_read_flow = beat_flow;
+
+  assign ctx_push      = cur_pending && wb_changed;
+  assign ctx_push_flow = cur_flow;
+  assign ctx_push_word = cur_dir ? {cur_proto, cur_act_fixed, cur_pas} :
+                                   {cur_proto, cur_pas, cur_act_fixed};
+
+  // Stage 1 control
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s1_valid      <= 1'b0;
+      s1_fresh      <= 1'b0;
+      s1_cont_valid <= 1'b0;
+      s1_cont_hunt  <= 1'b0;
+      s1_cont_node  <= '0;
+    end else begin
+      s1_fresh <= s1_load;
+      if (s1_load) begin
+        s1_valid      <= 1'b1;
+        s1_cont_valid <= 1'b0;
+      end else if (step_done) begin
+        s1_valid      <= 1'b0;
+        s1_cont_valid <= 1'b0;
+      end else if (step) begin
+        s1_cont_valid <= 1'b1;
+        s1_cont_hunt  <= step_cont_hunt;
+        s1_cont_node  <= step_cont_node;
+      end
+    end
+  end
+
+  // Context copy from memory, kept while the first beat waits
+  logic hold_clk;
+
+  tpe_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (s1_fresh && !step),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    s1_hold <= ctx_load;
+  end
+
+  // Live context
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cur_live    <= 1'b0;
+      cur_open    <= 1'b0;
+      cur_pending <= 1'b0;
+      cur_flow    <= '0;
+      cur_dir     <= 1'b0;
+      cur_defer   <= 4'd0;
+      cur_dirty   <= 1'b0;
+    end else begin
+      if (step) begin
+        cur_live  <= 1'b1;
+        cur_flow  <= s1_flow;
+        cur_dir   <= s1_dir;
+        cur_defer <= step_defer;
+        cur_open  <= !(s1_last && !step_cont);
+        if (s1_first && first_pass) begin
+          cur_dirty <= (cur_hit && cur_pending && wb_changed) || other_changed;
+        end else begin
+          cur_dirty <= cur_dirty || other_changed;
+        end
+        if (s1_last && !step_cont) begin
+          cur_pending <= 1'b1;
+        end else if (s1_first && first_pass) begin
+          cur_pending <= 1'b0;
+        end
+      end else begin
+        if (push_done) begin
+          cur_pending <= 1'b0;
+        end
+        if (cur_defer != 4'd0) begin
+          cur_defer <= 4'd0;
+        end
+        if (clear_written && (cur_flow == clear_flow)) begin
+          cur_live <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (step) begin
+      cur_act   <= step_act;
+      cur_pas   <= step_pas;
+      cur_proto <= step_proto;
+      if (s1_first && first_pass) begin
+        cur_orig_canonical <= act_in_canonical;
+        cur_orig_state     <= act_in[3:0];
+      end
+    end else if (cur_defer != 4'd0) begin
+      cur_act <= cur_act_fixed;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2 to 3: event slots
+  // ==========================================================================
+
+  logic         r2_valid;
+  slot_t        r2_slot [4];
+  logic [3:0]   r2_pending;
+  logic         r2_fresh;
+  logic [1:0]   r2_other;
+  logic         r2_unknown;
+  logic [127:0] r2_beat;
+  logic [8:0]   r2_flow;
+  logic         r2_dir;
+  logic         r2_dnp3;
+  logic [19:0]  r2_id;
+  logic [7:0]   r2_fc;
+  logic [7:0]   r2_detail;
+
+  logic         r3_free;
+  logic         transfer;
+  logic [3:0]   take;
+  logic [3:0]   left;
+  logic [LANES-1:0] lane_used;
+  logic [1:0]   lane_slot [LANES];
+  logic         err_take;
+  logic [1:0]   err_slot;
+  logic [2:0]   err_code;
+
+  logic [3:0]   step_pending;
+  logic [1:0]   step_other;
+  logic         step_has_events;
+
+  always_comb begin
+    step_pending = '0;
+    step_other   = 2'd0;
+    for (int j = 0; j < 4; j++) begin
+      if ((step_slot[j].kind == EVENT_RELEASE) || (step_slot[j].kind == EVENT_ERROR)) begin
+        step_pending[j] = 1'b1;
+      end
+      if (step_slot[j].kind == EVENT_OTHER) begin
+        step_other = step_other + 2'd1;
+      end
+    end
+    step_has_events = (step_pending != '0) || (step_other != 2'd0) || unknown_segment;
+  end
+
+  assign r3_free  = ((msg_valid == '0) || msg_ready) && (!err_valid || err_ready);
+  assign transfer = r2_valid && r3_free;
+
+  always_comb begin
+    int count;
+    take      = '0;
+    lane_used = '0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_slot[i] = 2'd0;
+    end
+    count = 0;
+    for (int j = 0; j < 4; j++) begin
+      if (r2_pending[j] && (r2_slot[j].kind == EVENT_RELEASE) && (count < LANES)) begin
+        lane_used[count] = 1'b1;
+        lane_slot[count] = 2'(j);
+        take[j]          = 1'b1;
+        count            = count + 1;
+      end
+    end
+    err_take = 1'b0;
+    err_slot = 2'd0;
+    for (int j = 3; j >= 0; j--) begin
+      if (r2_pending[j] && (r2_slot[j].kind == EVENT_ERROR)) begin
+        err_take = 1'b1;
+        err_slot = 2'(j);
+      end
+    end
+    if (err_take) begin
+      take[err_slot] = 1'b1;
+    end
+    left     = r2_pending & ~take;
+    err_code = r2_slot[err_slot].error;
+  end
+
+  assign r2_ready = !r2_valid || (transfer && (left == '0));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else if (step && step_has_events) begin
+      r2_valid <= 1'b1;
+    end else if (r2_ready) begin
+      r2_valid <= 1'b0;
+    end
+  end
+
+  logic r2_clk;
+
+  tpe_clock_gate u_r2_gate (
+    .clk         (core_clk),
+    .enable      (step && step_has_events),
+    .test_enable (scan_en),
+    .gated_clk   (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_slot    <= step_slot;
+    r2_other   <= step_other;
+    r2_unknown <= unknown_segment;
+    r2_beat    <= s1_beat;
+    r2_flow    <= s1_flow;
+    r2_dir     <= s1_dir;
+    r2_dnp3    <= dnp3;
+    r2_id      <= step_id;
+    r2_fc      <= step_fc;
+    r2_detail  <= step_detail;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (step && step_has_events) begin
+      r2_pending <= step_pending;
+      r2_fresh   <= 1'b1;
+    end else if (transfer) begin
+      r2_pending <= left;
+      r2_fresh   <= 1'b0;
+    end
+  end
+
+  // Lane inputs
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_resumed[i] = r2_slot[lane_slot[i]].resumed;
+      lane_start[i]   = r2_slot[lane_slot[i]].start;
+      lane_op[i]      = r2_slot[lane_slot[i]].op;
+    end
+  end
+
+  assign lane_proto          = r2_dnp3;
+  assign lane_dir            = r2_dir;
+  assign lane_flow           = r2_flow;
+  assign lane_beat           = r2_beat;
+  assign lane_resumed_id     = r2_id;
+  assign lane_resumed_fc     = r2_fc;
+  assign lane_resumed_detail = r2_detail;
+
+  // ==========================================================================
+  // Stage 3: records and errors
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      msg_valid <= '0;
+      err_valid <= 1'b0;
+    end else if (transfer) begin
+      msg_valid <= lane_used;
+      err_valid <= err_take;
+    end else begin
+      if (msg_ready) begin
+        msg_valid <= '0;
+      end
+      if (err_ready) begin
+        err_valid <= 1'b0;
+      end
+    end
+  end
+
+  event_t err_next;
+
+  always_comb begin
+    err_next        = '0;
+    err_next.kind   = (err_code >= ERR_LINK_CRC) ? EV_CRC_ERROR : EV_PARSE_ERROR;
+    err_next.proto  = err_code >= ERR_DNP3_START;
+    err_next.dir    = r2_dir;
+    err_next.flow   = r2_flow;
+    err_next.detail = (err_code >= ERR_LINK_CRC) ?
+                      {5'd0, err_code - ERR_LINK_CRC + 3'd1} : {5'd0, err_code};
+  end
+
+  logic r3_clk;
+
+  tpe_clock_gate u_r3_gate (
+    .clk         (core_clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (r3_clk)
+  );
+
+  always_ff @(posedge r3_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      msg_rec[i] <= lane_record[i];
+    end
+    err_event <= err_next;
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  logic [1:0] inc [COUNTERS];
+
+  always_comb begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        inc[c] = 2'd0;
+      end
+      inc[CNT_BEATS]    = {1'b0, beat_accepted};
+      inc[CNT_SEGMENTS] = {1'b0, segment_accepted};
+      if (transfer) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (lane_used[i]) begin
+            if (!r2_dnp3) begin
+              if (r2_dir) begin
+                inc[CNT_MODBUS_RESPONSES] = inc[CNT_MODBUS_RESPONSES] + 2'd1;
+              end else begin
+                inc[CNT_MODBUS_REQUESTS] = inc[CNT_MODBUS_REQUESTS] + 2'd1;
+              end
+            end else if (lane_op[i] == OP_INSERT) begin
+              inc[CNT_DNP3_REQUESTS] = inc[CNT_DNP3_REQUESTS] + 2'd1;
+            end else if (lane_op[i] == OP_LOOKUP) begin
+              inc[CNT_DNP3_RESPONSES] = inc[CNT_DNP3_RESPONSES] + 2'd1;
+            end else begin
+              inc[CNT_DNP3_NO_RESPONSE] = inc[CNT_DNP3_NO_RESPONSE] + 2'd1;
+            end
+          end
+        end
+        if (err_take) begin
+          if (err_code >= ERR_LINK_CRC) begin
+            inc[CNT_CRC_ERRORS] = 2'd1;
+          end else begin
+            inc[CNT_PARSE_ERRORS] = 2'd1;
+          end
+        end
+        if (r2_fresh) begin
+          inc[CNT_DNP3_OTHER]       = r2_other;
+          inc[CNT_UNKNOWN_SEGMENTS] = {1'b0, r2_unknown};
+        end
+      end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fe_count_inc <= '0;
+    end else begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        fe_count_inc[2*c +: 2] <= inc[c];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Flow clear
+  // ==========================================================================
+
+  logic record_live;
+
+  always_comb begin
+    record_live = err_valid && (err_event.flow == clear_flow);
+    for (int i = 0; i < LANES; i++) begin
+      if (msg_valid[i] && (msg_rec[i].flow == clear_flow)) begin
+        record_live = 1'b1;
+      end
+    end
+  end
+
+  assign clear_flow_live = clear_flow_queued ||
+                           (s1_valid && (s1_flow == clear_flow)) ||
+                           ((cur_open || cur_pending) && (cur_flow == clear_flow)) ||
+                           (r2_valid && (r2_flow == clear_flow)) ||
+                           record_live;
+
+endmodule
