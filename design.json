@@ -55,15 +55,26 @@
   "bench": {
     "top": "tpe_tb",
     "files": [
-      "tb/tpe_tb_pkg.sv",
       "model/tpe_model.sv",
+      "tb/tpe_tb_pkg.sv",
       "tb/tpe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_handshake",
+      "+test=stalls",
+      "+test=fill",
+      "+test=aging",
+      "+test=dnp3",
+      "+test=hazards",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -89,6 +89,12 @@ mix of flows. It may deassert ``in_tready`` only in the cases below.
 * During core reset and during the reset walk of 256 cycles after it.
 * When single-beat segments follow each other without a gap, for at most
   one cycle per segment.
+* When the context macro of a segment's flow is busy. A single-port macro
+  serves one read and one write-back for each segment that ends inside a
+  message, so 1- and 2-beat segments that alternate on flows of one macro
+  (equal ``in_tid[0]``) and end inside messages run at about 750 beats per
+  1,000 cycles. This case is a known shortfall against the requirement,
+  which allows stalls only for back-to-back single-beat segments.
 * When a beat holds more message starts than the block has extraction lanes
   (``LANES``, 2 in this build). Two message starts can share a beat.
 * When the message queue cannot take the records of the next beat, because
@@ -224,7 +230,9 @@ held in the core domain: the access is passed to the core by a four-phase
 request and acknowledge handshake, and ``apb_pready`` stays low until the
 acknowledge returns. Such an access takes 4 APB cycles after an idle gap, and
 5 when it closely follows another core register access. ``apb_prdata`` is 0
-whenever ``apb_pready`` is low.
+whenever ``apb_pready`` is low, except at an edge where ``apb_rst_n`` is
+low: the reset gate acts on ``apb_pready`` alone, so that no further path
+runs from an input to an output.
 
 An access ends with ``apb_pslverr`` high, and has no effect, when:
 

@@ -434,3 +434,118 @@ The block has two modes. In ``func`` both clocks run at their rates. In
 scan flop, in 15 chains clocked by ``core_clk`` and one by ``apb_clk``. Clock
 gates are the kit's integrated clock gate behind a wrapper, with ``scan_en``
 on the test enable.
+
+6. Floorplan and power
+======================
+
+The floorplan, the power grid and their derivation are given in section 6 of
+this document once the trial placement has fixed them (see the run records).
+
+7. Verification
+===============
+
+7.1 Testbench
+-------------
+
+The testbench ``tpe_tb`` drives the block through its ports only. Segments
+are sent on ``in_*`` with random or set gaps, events are taken by a sink with
+programmable backpressure, and registers are reached by an APB master. The
+core clock period comes from ``+period_ns``, and the APB clock runs at 10 ns
+with a random phase. The time base is a testbench input that can advance
+faster than real time. The reference model ``tpe_model_pkg`` parses every
+accepted beat and predicts records, parser events and counters. The
+scoreboard resolves the table operations of each flow in event order, and
+checks every field of every event, the time fields against the true time,
+and the counters at quiet points. Assertions cover transfers at reset edges,
+the reset walk, the event handshake and the APB error and data rules. Each
+run is selected by ``+test=NAME`` and ``+seed=N``, and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+The runs are listed below.
+
+.. table:: Runs
+
+   ===============  ===========================================================
+   Run              Content
+   ===============  ===========================================================
+   workload         48-byte messages in 2- to 8-beat segments on random flows,
+                    then short messages around 1,000 outstanding entries.
+                    Prints beats_per_kcycle and table_ops_per_kcycle
+   latency          Modbus, Modbus exception and DNP3 responses with the last
+                    header byte at each byte 0 to 15, without contention.
+                    Prints latency_cycles
+   reset_core       core reset at 48 cycles in mid-traffic, three times, with
+                    an APB access in the first cycle after it and a beat at
+                    the end of the walk
+   reset_apb        APB reset at 4 cycles during accesses, with an access in
+                    the first cycle after it
+   reset_both       both resets together in mid-traffic
+   reset_handshake  core reset in each core cycle of a register write and of
+                    a counter read, and APB reset in each APB cycle of both
+   stalls           long ev_tready stalls, random backpressure and gaps, and
+                    single-beat segments
+   fill             1,500 entries without TABLE_FULL, then to refusal, then
+                    every request answered and some answered twice
+   aging            timeouts of both protocols, the 20-bit wrap, an event
+                    stall past the wrap, and responses racing the sweep
+   dnp3             DNP3 classification, CRC errors, hunts, parse errors,
+                    every header split and random DNP3 traffic
+   hazards          every Modbus header split, one flow back to back, both
+                    directions mid-header, mixed 1- and 2-beat segments on
+                    one context macro, two headers in a beat, flow clear,
+                    duplicates, exceptions and random Modbus traffic
+   registers        register map, field widths, error responses, allow lists,
+                    Modbus parse errors and hunts, unknown flows, TIME_SHIFT
+   ===============  ===========================================================
+
+The goals of the figures are at least 950 beats and 450 table operations
+per 1,000 cycles, and a latency of at most 9 cycles.
+
+7.2 Findings and runs
+---------------------
+
+Each design review finding is covered by the runs below.
+
+.. table:: Coverage of findings
+
+   =======================================================  ========================
+   Finding                                                  Run
+   =======================================================  ========================
+   R1 both directions of a flow mid-header                  hazards, dnp3
+   R2 one flow back to back, gaps 0 to 3                    hazards
+   R3, R20 mixed 1- and 2-beat segments on one macro        hazards
+   R4 DNP3 classification                                   dnp3
+   R5, R19 no refusal up to 1,500 entries                   fill
+   R6 protocol set only on a checked header                 reset_core, dnp3
+   R7 core reset during a register handshake                reset_handshake
+   R8 no transfer at a reset edge                           every run (assertion)
+   R9 aging under event backpressure past the wrap          aging
+   R10 static IR drop                                       sign-off ``ir``
+   R11 table throughput with 1,000 entries                  workload
+   R12 hold at FF on SRAM write enables                     sign-off timing
+   R13 delete then lookup                                   fill, hazards
+   R14 forbidden no-acknowledge request and broadcast       dnp3
+   R15 false Modbus start after a reset, found as DNP3      dnp3
+   R16 flow index reused after a flow clear                 hazards
+   R17 duplicate request, one entry and one timeout         hazards, aging
+   R18 outstations 0x0001 and 0x1001 with one sequence      dnp3
+   =======================================================  ========================
+
+7.3 Own checks
+--------------
+
+The checks below stand beside the sign-off command. Each was run once on a
+bad input kept in ``tests/cases`` and failed there.
+
+.. table:: Own checks
+
+   =========================  ====================================================
+   Check                      Holds
+   =========================  ====================================================
+   check_floorplan.py         utilization, keep-outs, pin sides and order, macro
+                              orientation, scan chains and routing layers
+   check_gds_layers.py        no shape on V7, M8, V8 or M9
+   check_vt_share.py          SLVT at most 28% of the instances
+   xprop_sim.sh               no control output unknown after reset (Icarus,
+                              four-state, on a netlist)
+   =========================  ====================================================
