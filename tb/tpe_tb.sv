@@ -1148,6 +1148,11 @@ module tpe_tb;
       fail("model: self-test scoreboard errors");
   endtask
 
+  // Completion of the forked branch of a two-branch step. Verilator's split
+  // functions lose the synchronisation object of fork ... join, so the
+  // steps use join_none and wait on this flag instead.
+  bit branch_done;
+
   // ==========================================================================
   // Start and end of a run
   // ==========================================================================
@@ -1155,18 +1160,19 @@ module tpe_tb;
   task automatic power_on();
     core_rst_n <= 1'b0;
     apb_rst_n  <= 1'b0;
+    branch_done = 1'b0;
     fork
       begin
         repeat (2 * CORE_RESET_MIN) @(posedge core_clk);
         #(DRIVE_DELAY);
         core_rst_n <= 1'b1;
+        branch_done = 1'b1;
       end
-      begin
-        repeat (2 * APB_RESET_MIN) @(posedge apb_clk);
-        #(DRIVE_DELAY);
-        apb_rst_n <= 1'b1;
-      end
-    join
+    join_none
+    repeat (2 * APB_RESET_MIN) @(posedge apb_clk);
+    #(DRIVE_DELAY);
+    apb_rst_n <= 1'b1;
+    wait (branch_done);
     walk_measure = 1'b0;
     wait_cycles(WALK_LIMIT);
     wait_core_ready();
@@ -1458,8 +1464,13 @@ module tpe_tb;
     bit        aborted;
     clear_gaps();
     background_pause = 1'b1;
+    branch_done = 1'b0;
     fork
-      core_reset_pulse();
+      begin
+        core_reset_pulse();
+        branch_done = 1'b1;
+      end
+    join_none
       begin
         apb_reset_pulse();
         if (apb_lock)
@@ -1471,7 +1482,7 @@ module tpe_tb;
         if (!error)
           fail("register write while the core is in reset completed");
       end
-    join
+    wait (branch_done);
     wait_core_ready();
     expect_reset_config();
     restore_config();
@@ -1535,16 +1546,19 @@ module tpe_tb;
     bit        error;
     bit        aborted;
     length = 0;
+    branch_done = 1'b0;
     fork
-      apb_access(write, address, 32'h0007_A120, value, error, aborted);
       begin
-        do @(posedge core_clk); while (!apb_psel);
-        while (apb_psel) begin
-          @(posedge core_clk);
-          length++;
-        end
+        apb_access(write, address, 32'h0007_A120, value, error, aborted);
+        branch_done = 1'b1;
       end
-    join
+    join_none
+    do @(posedge core_clk); while (!apb_psel);
+    while (apb_psel) begin
+      @(posedge core_clk);
+      length++;
+    end
+    wait (branch_done);
   endtask
 
   task automatic core_reset_in_access(bit write, int delay);
@@ -1558,22 +1572,25 @@ module tpe_tb;
       wait_idle(20);
     end
     beats_before = model.count[CNT_BEATS];
+    branch_done = 1'b0;
     fork
-      if (write)
-        apb_access(1'b1, REG_TIMEOUT_MODBUS, 32'h0001_1111, value, error, aborted);
-      else
-        apb_access(1'b0, REG_COUNTERS, '0, value, error, aborted);
       begin
-        do @(posedge core_clk); while (!apb_psel);
-        repeat (delay) @(posedge core_clk);
-        @(posedge core_clk);
-        #(DRIVE_DELAY);
-        core_rst_n <= 1'b0;
-        repeat (CORE_RESET_MIN) @(posedge core_clk);
-        #(DRIVE_DELAY);
-        core_rst_n <= 1'b1;
+        if (write)
+          apb_access(1'b1, REG_TIMEOUT_MODBUS, 32'h0001_1111, value, error, aborted);
+        else
+          apb_access(1'b0, REG_COUNTERS, '0, value, error, aborted);
+        branch_done = 1'b1;
       end
-    join
+    join_none
+    do @(posedge core_clk); while (!apb_psel);
+    repeat (delay) @(posedge core_clk);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n <= 1'b0;
+    repeat (CORE_RESET_MIN) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n <= 1'b1;
+    wait (branch_done);
     if (aborted)
       fail("access ended without apb_pready");
     if (error)
@@ -1600,13 +1617,16 @@ module tpe_tb;
 
     baseline  = mirror_read(REG_TIMEOUT_DNP3);
     written = 32'h0001_0000 + delay;
+    branch_done = 1'b0;
     fork
       begin
         if (write)
           apb_access(1'b1, REG_TIMEOUT_DNP3, written, value, error, aborted);
         else
           apb_access(1'b0, REG_COUNTERS, '0, value, error, aborted);
+        branch_done = 1'b1;
       end
+    join_none
       begin
         do @(posedge apb_clk); while (!apb_psel);
         repeat (delay) @(posedge apb_clk);
@@ -1619,7 +1639,7 @@ module tpe_tb;
                          value, delay, baseline, write ? " or the abandoned write" : ""));
         model.cfg.timeout[1] = value[18:0];
       end
-    join
+    wait (branch_done);
     reg_write(REG_TIMEOUT_DNP3, 32'h0002_0000 + delay);
     reg_expect(REG_TIMEOUT_DNP3, 32'h0002_0000 + delay);
     reg_expect(REG_COUNTERS, model.count[CNT_BEATS]);
