@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tpe #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // Core clock and reset
   input  logic         core_clk,

@@ -51,10 +51,21 @@ small because the parser hands them resolved start positions. The table is
 1.7 times its estimate, mostly stash compare, relocation and age logic in
 flops. Neither holds logic that serves no function.
 
-``LANES = 1`` comes nearest 49,000 and is 2,417 cells smaller, but it stalls
-ingress on every beat with two message starts, which short Modbus messages
-(8 bytes) cause on most beats. ``LANES`` stays at 2 for the trial netlist
-until the workload figures are measured at both settings.
+``LANES = 1`` comes nearest 49,000 and is 2,417 cells smaller. It stalls
+ingress on a beat with two message starts, so both settings were run through
+the workload: the figures are equal within noise (997 against 999 beats and
+468 against 468 table operations per 1,000 cycles, latency 8 cycles in
+both), and the other ten runs pass at both. ``LANES`` is set to 1.
+
+.. table:: Workload figures by LANES (testbench built with Verilator)
+
+   ======================  =======  =======  =====
+   Figure                  LANES 1  LANES 2  Goal
+   ======================  =======  =======  =====
+   beats_per_kcycle            997      999  >= 950
+   table_ops_per_kcycle        468      468  >= 450
+   latency_cycles                8        8  <= 9
+   ======================  =======  =======  =====
 
 Open
 ----
