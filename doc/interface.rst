@@ -89,6 +89,9 @@ mix of flows. It may deassert ``in_tready`` only in the cases below.
 * During core reset and during the reset walk of 256 cycles after it.
 * When single-beat segments follow each other without a gap, for at most
   one cycle per segment.
+* In the one-cycle cases of the plan, section 3.5, which arise from DNP3
+  blocks split by short beats, from third units in a beat after errors and
+  hunts, and from a full context write-back buffer.
 * When the context macro of a segment's flow is busy. A single-port macro
   serves one read and one write-back for each segment that ends inside a
   message, so 1- and 2-beat segments that alternate on flows of one macro

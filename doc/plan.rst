@@ -301,8 +301,8 @@ A lookup, an age retire or a clear delete that frees a slot in sub-table k
 arms the lowest valid, unarmed stash entry whose index k equals the freed
 word. One entry is armed for each sub-table in which a slot was freed. Idle
 relocations take the valid entries in turn. A relocation reads both buckets
-of its entry and writes it into the first free slot in the order macro 0 to
-7. With both buckets full it swaps the entry with the slot picked by bits 2:0
+of its entry and writes it into the first free slot in the order macro
+0 to 7. With both buckets full it swaps the entry with the slot picked by bits 2:0
 of a free-running 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, reset value
 0xACE1), and the resident takes the stash entry with its own two indices,
 unarmed. Relocation pauses while a flow clear sweeps, so that no entry of
@@ -372,8 +372,8 @@ n-th cycle of the walk, for 256 cycles, and then raises ``table_walk_done``.
 The stash, the sweep state and the occupancy count are cleared by the reset
 itself.
 
-3. Context memory
-=================
+3. Front end and context memory
+===============================
 
 Context memory holds 128 bits for each of 512 flows. Flow ``f`` lives in
 macro ``f[0]`` at word ``f[8:1]``. Each word holds a 63-bit half for each
@@ -389,6 +389,195 @@ ends on a message boundary does not. A two-entry write-back buffer frees the
 port. An arriving segment whose flow is still in the parser stages or in the
 buffer takes that live copy, whatever its direction, and drops the SRAM data.
 
+3.1 Pipeline
+------------
+
+The front end runs one beat per cycle through four registered stages. The
+parse state of a direction is a loop of one cycle in stage E3, so that the
+next beat of the same flow, one cycle later, continues from it. Everything
+that depends on the beat alone is computed in stages E1 and E2, per byte
+position, so that the loop only finds where the first unit in the beat
+starts and selects among prepared candidates.
+
+The stage contents are given below.
+
+.. table:: Front-end stages
+
+   =====  ==========================================================================
+   Edge   Registered at the edge
+   =====  ==========================================================================
+   E0     beat in the two-entry ingress queue, with its first-beat mark, the flow
+          and direction of its segment, and the clear hold mark
+   E1     beat zero-masked above its byte count, the normalized CRC prefix sums
+          of its 16 bytes, one table entry per byte position for a Modbus
+          message and a DNP3 frame starting there (event, next start, end state
+          data), the helpers for headers resumed before their length byte, and
+          the DNP3 hunt tables. The context SRAM read is issued at this edge
+   E2     context word (SRAM word, buffer entry or newer write-back of the same
+          flow), registered. Per entry position and table, the start and end
+          kind of the last unit of the chain. Per start position, the context
+          half that the last unit leaves (Modbus, DNP3 link header or first
+          block). Per block start, the CRC register at the end of the beat
+   E3     context selected (live copy, other half of the live copy, or the
+          registered word), protocol detection, the unit carried into the beat,
+          the entry position of the first unit, end state. Registers the live
+          context and up to four event slots in stream order
+   E4     extraction lanes, message records, error event and counter increments
+   =====  ==========================================================================
+
+A unit is a message, a frame or a hunt. The carried unit ends at a position
+known from the context. From that entry position the chain over at most two
+further units was walked in stage E2, and a third unit, which only error and
+hunt chains reach, is parsed in a second pass over the same beat.
+
+The live-copy match of the beat in stage E3 and the selects of the context
+source are registered one cycle ahead from the next values of the live copy
+and of the stage E2 registers, so that no flow compare sits in the loop.
+
+3.2 DNP3 CRC
+------------
+
+The CRC is linear, so stage E1 forms for every byte position q the XOR of
+``M^-(j+1) e(b_j)`` over bytes j up to q, where M is the register step over a
+zero byte and ``e(b)`` the step from a zero register. A block that enters
+the beat with register R passes at byte q when R equals the prefix at q
+XOR a constant, and a block that starts at byte p passes when the prefix at
+p-1 equals the same value. No check needs a CRC computation in the loop.
+
+The register at the end of the beat is ``M^16(V XOR prefix[15])``, with V
+the entry register or the start prefix of the last block. Stage E2 applies
+the matrix to every start prefix (17 values, the value for no block start
+included), so the loop only selects one of them. For an entry register R
+the loop forms ``M^16 R`` and XORs the registered ``M^16 prefix[15]``, a
+16-input XOR per bit in parallel with the control.
+
+A short last beat leaves the register 16-n zero bytes ahead. The live copy
+keeps that count and is stepped back during the next idle cycle and on
+every write-back. A segment of the same flow and direction that follows
+without a gap waits that one cycle.
+
+3.3 Context word
+----------------
+
+Bits 127:126 hold the protocol (bit 127 known, bit 126 DNP3), bits 125:63 the
+half of direction 1 and bits 62:0 the half of direction 0. The reset value
+is 0, an unknown protocol with both halves at a message boundary. The
+fields of a half depend on its state, as given below.
+
+.. table:: Context half layouts
+
+   ========  ====================  ==========  ========================  ===========================
+   Bits      MB_HEADER             MB_BODY     LINK, CANDIDATE           FIRST, LATER, SKIP
+   ========  ====================  ==========  ========================  ===========================
+   3:0       state                 state       state                     state
+   7:4       header bytes taken    0           link bytes taken          8:4 bytes left in block
+   16:8      message bytes left    bytes left  frame bytes left          16:9 data bytes after block
+   32:17     transaction id        0           CRC register              CRC register
+   33        protocol id not 0     0           48:33 outstation address  34:33 class
+   34        length high not 0     0                                     50:35 outstation address
+   49                                          DIR                       54:51 application sequence
+   54:50                                       first block length [#]_
+   62:55     function code         0           data bytes after block 1  function code, or IIN2 of a
+                                                                         lookup, or DIR, transport
+                                                                         FIR and application FIR
+   ========  ====================  ==========  ========================  ===========================
+
+.. [#] 31 marks a hunt candidate whose length is below 5.
+
+HUNT keeps only the flag "last byte was 0x05" in bit 4. MB_HUNT, HUNT and
+IDLE hold every other bit at 0, which makes an unchanged half detectable.
+The CRC register in the word is always the true register.
+
+The state encoding is given below.
+
+.. table:: Half states
+
+   ====  ==========  ===========================================================
+   Code  State       Meaning
+   ====  ==========  ===========================================================
+   0     IDLE        at a message or frame boundary
+   1     MB_HEADER   inside an MBAP header or at its exception code
+   2     MB_BODY     inside a Modbus message after its header
+   3     MB_HUNT     Modbus hunt, waits for the next segment
+   4     LINK        inside a DNP3 link header
+   5     CANDIDATE   inside the link header of a hunt candidate
+   6     HUNT        DNP3 byte hunt
+   8-13  FIRST       first data block, next field offset 0 to 5
+   14    LATER       later data block
+   15    SKIP        rest of a frame after a data block CRC error
+   ====  ==========  ===========================================================
+
+3.4 Context memory
+------------------
+
+The live copy is the context register of stage E3, which keeps the last
+segment's context, flow and direction. A first beat takes it when the flow
+matches, swapping the halves when the direction differs. Otherwise it takes
+the word registered in stage E2.
+
+The SRAM read is issued when the first beat enters stage E1, and the word is
+valid during that cycle only. It is kept in a hold register while the beat
+waits in stage E1 and registered when the beat moves to stage E2. The
+ctx_mem buffer bypass covers a write-back accepted before the read. A
+write-back of the same flow accepted while the beat is in stage E1 is newer
+than that word, so it replaces the word, because the live copy may have
+moved to another flow by the time the beat reaches the loop.
+
+A segment's context is written back after its last beat unless it started
+and ended in the same boundary or hunt state with nothing else changed. The
+buffer has two entries, a push of a flow already buffered overwrites that
+entry, and an entry drains when its macro is not read. Reads win the port,
+then the clear write, then the drain. A new segment of another flow waits
+while the previous context cannot be pushed.
+
+3.5 Stalls
+----------
+
+Besides the cases of the interface document, section 3.2, ingress stalls
+when:
+
+* a segment follows one of the same flow and direction without a gap, and
+  the earlier one ended with a short beat inside a DNP3 header or block (one
+  cycle),
+* a DNP3 beat holds a third unit after an error or a hunt (one cycle per
+  extra pass),
+* a beat whose chain from some position could reach a third unit is in stage
+  E3, whether or not the second pass happens (one cycle). Stage E2 is refilled
+  only behind a beat that cannot need a second pass, so that the loop stays
+  out of the ready path,
+* a beat holds more errors than one, or more records than ``LANES`` (one
+  cycle per extra output cycle),
+* the write-back buffer is full, which needs changed contexts on single- and
+  two-beat segments of one macro.
+
+3.6 Rules of the front end
+--------------------------
+
+* Records are released at the last header byte, so "message starts" per beat
+  are counted as releases. With two lanes no beat can stall for records.
+* A start-byte error starts the DNP3 hunt at the frame's second byte, a
+  length error after the length byte, and a link CRC error after the tenth
+  byte, as for a failed hunt candidate.
+* A hunt candidate passes only with a matching link CRC and a length of at
+  least 5. Otherwise it fails silently.
+* After a data block CRC error the rest of the frame is skipped, so a frame
+  gives at most one such error. A frame whose first block fails is not
+  counted in DNP3_OTHER. A length-5 frame is counted when its link CRC
+  passes.
+* The detail of a DNP3 record is IIN2 for a lookup (function code 0x81) and
+  0 otherwise. A request whose function code is 0x81 to 0x83 is classified
+  like any other request.
+* The Modbus exception length check is made at the function code, after the
+  checks of the length field. A protocol identifier error has precedence.
+* A segment of zero bytes on a flow of unknown protocol is counted in
+  UNKNOWN_SEGMENTS.
+* A segment whose first beat was accepted before ``clear_req`` rose belongs
+  to the old connection, even when it still waits in ingress. The clear
+  waits for it, for beats of the flow in stages E1 and E2, and for records
+  of the flow still held in stage E4.
+* Records of one cycle fill the lanes from lane 0. Counters count a record
+  or error in the cycle it enters stage E4.
+
 4. Pipeline and latency
 =======================
 
@@ -402,17 +591,20 @@ is 9 cycles without contention. The stages are listed below.
    Edge   Stage
    =====  ===========================================================
    E0     beat accepted into the ingress register
-   E1     context read captured, byte classification
-   E2     parse state update, CRC, field capture
-   E3     lane extraction, message record registered
-   E4     queue bypass, hash and arbitration, SRAM read address captured
-   E5     compare, write-back captured by the SRAMs
-   E6     matcher result and event record registered
-   E7     event presented on ``ev_tdata`` and ``ev_tvalid``
+   E1     byte classification and hunt tables, context read issued
+   E2     chain and end-state tables, context word registered
+   E3     parse state update, CRC, field capture
+   E4     lane extraction, message record registered
+   E5     queue bypass, hash and arbitration, SRAM read address captured
+   E6     compare, write-back captured by the SRAMs
+   E7     matcher result and event record registered
+   E8     event presented on ``ev_tdata`` and ``ev_tvalid``
    =====  ===========================================================
 
-A record that arrives while a table slot is taken waits one cycle, so the
-worst case without contention is 8 cycles.
+The context word is registered at E2 before it enters the parse loop, which
+takes one of the two reserve stages. A record that arrives while a table slot
+is taken by a sweep or a relocation waits one cycle, so the worst case
+without contention is 9 cycles, exactly the limit.
 
 5. Clocks, resets and modes
 ===========================
