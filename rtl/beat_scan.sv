@@ -93,18 +93,27 @@ module beat_scan (
   logic [7:0]  ext [32];
   logic [31:0] present;
 
+  // Bytes kept from byte 0 up, as a thermometer code
+  logic [15:0] kept;
+
+  for (genvar i = 0; i < 16; i++) begin : g_kept
+    assign kept[i] = &keep[i:0];
+  end
+
   always_comb begin
-    count = 5'd16;
-    for (int i = 15; i >= 0; i--) begin
-      if (!keep[i]) begin
-        count = 5'(i);
+    count = {kept[15], 4'd0};
+    for (int b = 0; b < 4; b++) begin
+      for (int m = 0; m < 16; m += 2 << b) begin
+        if (kept[m + (1 << b) - 1] && !kept[m + (2 << b) - 1]) begin
+          count[b] = 1'b1;
+        end
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      present[i] = (i < 16) && (5'(i) < count);
+      present[i] = (i < 16) && kept[i%16];
       ext[i]     = 8'h00;
       if ((i < 16) && present[i]) begin
         ext[i] = data[8*(i%16) +: 8];

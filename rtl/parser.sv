@@ -192,6 +192,14 @@ module parser #(
 
   localparam logic [255:0] FORWARD_BEAT = forward_rows(16);
 
+  function automatic logic [15:0] forward_beat(logic [15:0] value);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = ^(value & FORWARD_BEAT[16*i +: 16]);
+    end
+    return result;
+  endfunction
+
   function automatic logic [15:0] onehot16(logic [4:0] position);
     logic [15:0] v;
     v = '0;
@@ -323,9 +331,6 @@ module parser #(
   logic         s1_last;
   logic [8:0]   s1_flow;
   logic         s1_dir;
-  logic         s1_cont_valid;
-  logic         s1_cont_hunt;
-  logic [15:0]  s1_cont_node;
 
   logic [127:0] s1_beat;
   logic [4:0]   s1_count;
@@ -433,8 +438,343 @@ module parser #(
     end
   end
 
+
   // ==========================================================================
-  // Stage 2: context selection
+  // Stage 2: end states per start position
+  // ==========================================================================
+
+  // The state after the last unit that starts inside the beat depends on the
+  // beat and that unit's start alone, so it is prepared here for every start
+  // and the loop only selects it. The same holds for the CRC register at the
+  // end of the beat whenever its last block starts inside the beat.
+  logic [7:0]  tail_byte [32];
+  logic [31:0] tail_present;
+  logic [15:0] tail_start_crc [32];
+  logic [15:0] tail_fcrc [17];
+  logic [62:0] tail_mb [16];
+  logic [62:0] tail_dn [16];
+  logic [15:0] tail_dn_final [16];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      tail_byte[i]      = 8'h00;
+      tail_present[i]   = (i < 16) && (5'(i) < s1_count);
+      tail_start_crc[i] = 16'h0000;
+      if (i < 16) begin
+        tail_byte[i] = s1_beat[8*(i%16) +: 8];
+      end
+      if ((i >= 1) && (i <= 16)) begin
+        tail_start_crc[i] = s1_prefix[(i-1)%16];
+      end
+    end
+    for (int x = 0; x < 17; x++) begin
+      tail_fcrc[x] = forward_beat(tail_start_crc[x] ^ s1_prefix[15]);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      mb_half_t    next_mb;
+      link_half_t  next_link;
+      data_half_t  next_data;
+      logic [7:0]  node_byte [15];
+      logic [14:0] node_present;
+      logic [3:0]  node_count;
+      logic        dir_now;
+      logic [15:0] addr;
+      logic [4:0]  avail;
+      logic [2:0]  phase;
+
+      for (int o = 0; o < 15; o++) begin
+        node_byte[o]    = tail_byte[s+o];
+        node_present[o] = tail_present[s+o];
+      end
+      node_count = 4'(s1_count - 5'(s));
+
+      next_mb = '0;
+      if (!node_present[5] || (s1_mb_event[s] != EVENT_RELEASE)) begin
+        next_mb.st      = ST_MB_HEADER;
+        next_mb.h       = node_count;
+        next_mb.tid     = {node_byte[0], node_byte[1]};
+        next_mb.pid_bad = (node_byte[2] != 8'h00) || (node_byte[3] != 8'h00);
+        next_mb.lenhi   = node_byte[4] != 8'h00;
+        next_mb.rem     = node_present[5] ? s1_mb_remaining[s] : 9'd0;
+        next_mb.fc      = node_byte[7];
+      end else begin
+        next_mb.st  = ST_MB_BODY;
+        next_mb.rem = s1_mb_remaining[s];
+      end
+      tail_mb[s] = 63'(next_mb);
+
+      dir_now = node_byte[3][7];
+      addr    = dir_now ? {node_byte[5], node_byte[4]} : {node_byte[7], node_byte[6]};
+      for (int o = 0; o < 5; o++) begin
+        avail[o] = node_present[10+o] && (5'(o) < s1_fr_block1[s]);
+      end
+      phase = 3'd0;
+      for (int o = 0; o < 5; o++) begin
+        if (avail[o]) begin
+          phase = 3'(o + 1);
+        end
+      end
+
+      next_link      = '0;
+      next_link.st   = ST_LINK;
+      next_link.k    = node_count;
+      next_link.dir  = node_present[3] && dir_now;
+      next_link.addr = addr;
+      if (node_present[2]) begin
+        next_link.b1  = (node_byte[2] < 8'd5) ? LENGTH_BAD : s1_fr_block1[s];
+        next_link.dl  = s1_fr_data_left[s];
+        next_link.rem = s1_fr_remaining[s];
+      end
+
+      next_data      = '0;
+      next_data.st   = ST_FIRST + 4'(phase);
+      next_data.blk  = s1_fr_block_left[s];
+      next_data.dl   = s1_fr_data_left[s];
+      next_data.addr = addr;
+      next_data.seq  = node_byte[11][3:0];
+      if (avail[2]) begin
+        next_data.cls = s1_fr_class[s];
+        next_data.fcx = (avail[4] && (s1_fr_class[s] == OP_LOOKUP)) ? node_byte[14] : node_byte[12];
+      end else begin
+        next_data.cls = OP_NONE;
+        next_data.fcx = {5'd0, avail[1] && node_byte[11][7], avail[0] && node_byte[10][6], dir_now};
+      end
+      if (!avail[1]) begin
+        next_data.seq = 4'd0;
+      end
+
+      if (node_present[9]) begin
+        tail_dn[s]       = 63'(next_data);
+        tail_dn_final[s] = (s + 10 <= 16) ? tail_fcrc[(s+10)%17] : tail_fcrc[0];
+      end else begin
+        tail_dn[s]       = 63'(next_link);
+        tail_dn_final[s] = tail_fcrc[s];
+      end
+    end
+  end
+
+
+  // ==========================================================================
+  // Stage 2: unit chains per entry position
+  // ==========================================================================
+
+  // From every position where a message, frame or hunt could begin, the walk
+  // over at most two units is done here, so the loop only needs the start and
+  // end kind of the last unit.
+  typedef struct packed {
+    logic [15:0] last;
+    logic [1:0]  end_kind;
+    logic        prev05;
+  } chain_t;
+
+  chain_t chain_mb [16];
+  chain_t chain_fr [16];
+  chain_t chain_hu [16];
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      logic [15:0] next_mb;
+      logic [15:0] next_fr;
+      logic [15:0] next_hu;
+      logic [3:0]  start_mb;
+      logic [3:0]  start_fr;
+      logic [3:0]  start_hu;
+      logic [1:0]  end_mb;
+      logic [1:0]  end_fr;
+      logic [1:0]  end_hu;
+      logic        prev05_fr;
+      logic        prev05_hu;
+
+      // Modbus
+      next_mb  = s1_mb_next[p];
+      start_mb = 4'(p);
+      end_mb   = s1_mb_end[p];
+      for (int i = 0; i < 16; i++) begin
+        if (next_mb[i]) begin
+          start_mb = 4'(i);
+          end_mb   = s1_mb_end[i];
+        end
+      end
+      chain_mb[p].last     = onehot16({1'b0, start_mb});
+      chain_mb[p].end_kind = end_mb;
+      chain_mb[p].prev05   = 1'b0;
+
+      // DNP3 frame, then frame or hunt
+      next_fr   = s1_fr_next[p];
+      start_fr  = 4'(p);
+      end_fr    = s1_fr_end[p];
+      prev05_fr = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        if (next_fr[i]) begin
+          start_fr  = s1_fr_next_hunt[p] ? s1_hu_start[i] : 4'(i);
+          end_fr    = s1_fr_next_hunt[p] ? s1_hu_end[i] : s1_fr_end[i];
+          prev05_fr = s1_fr_next_hunt[p] && s1_hu_prev05[i];
+        end
+      end
+      chain_fr[p].last     = onehot16({1'b0, start_fr});
+      chain_fr[p].end_kind = end_fr;
+      chain_fr[p].prev05   = prev05_fr;
+
+      // DNP3 hunt, then frame or hunt
+      next_hu   = s1_hu_next[p];
+      start_hu  = s1_hu_start[p];
+      end_hu    = s1_hu_end[p];
+      prev05_hu = s1_hu_prev05[p];
+      for (int i = 0; i < 16; i++) begin
+        if (next_hu[i]) begin
+          start_hu  = s1_hu_next_hunt[p] ? s1_hu_start[i] : 4'(i);
+          end_hu    = s1_hu_next_hunt[p] ? s1_hu_end[i] : s1_fr_end[i];
+          prev05_hu = s1_hu_next_hunt[p] && s1_hu_prev05[i];
+        end
+      end
+      chain_hu[p].last     = onehot16({1'b0, start_hu});
+      chain_hu[p].end_kind = end_hu;
+      chain_hu[p].prev05   = prev05_hu;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: context word
+  // ==========================================================================
+
+  // A write-back of the beat's own flow that is accepted after the read is
+  // newer than the word read, so it replaces that word.
+  logic         push_hit;
+  logic [127:0] ctx_word_now;
+
+  assign push_hit     = ctx_push && ctx_push_ready && (ctx_push_flow == s1_flow);
+  assign ctx_word_now = push_hit ? ctx_push_word : (s1_fresh ? ctx_load : s1_hold);
+
+  // Stage 2 registers
+  logic         s2_valid;
+  logic         s2_load;
+  logic         s2_clk;
+  logic [127:0] s2_ctx;
+  logic         s2_cont_valid;
+  logic         s2_cont_hunt;
+  logic [15:0]  s2_cont_node;
+  logic         s2_may_cont;
+  logic         s2_first;
+  logic         s2_last;
+  logic [8:0]   s2_flow;
+  logic         s2_dir;
+
+  logic [127:0] s2_beat;
+  logic [4:0]   s2_count;
+  logic [15:0]  s2_prefix [16];
+  logic [1:0]   s2_mb_event [16];
+  logic [15:0]  s2_mb_protocol_error;
+  logic [15:0]  s2_mb_next [16];
+  logic [1:0]   s2_mb_end [16];
+  logic [4:0]   s2_mr_pid_bad;
+  logic [4:0]   s2_mr_length_bad;
+  logic [4:0]   s2_mr_length_below3;
+  logic [15:0]  s2_mr_next [5];
+  logic [8:0]   s2_mr_remaining [5];
+  logic [4:0]   s2_mr_at_end;
+  logic [1:0]   s2_fr_event [16];
+  logic [1:0]   s2_fr_detail [16];
+  logic [15:0]  s2_fr_next [16];
+  logic [15:0]  s2_fr_next_hunt;
+  logic [1:0]   s2_fr_end [16];
+  logic [1:0]   s2_hu_event [16];
+  logic [1:0]   s2_hu_detail [16];
+  logic [15:0]  s2_hu_next [16];
+  logic [15:0]  s2_hu_next_hunt;
+  logic [1:0]   s2_hu_end [16];
+  logic [3:0]   s2_hu_start [16];
+  logic [15:0]  s2_hu_prev05;
+  logic [15:0]  s2_fr_third;
+  logic [15:0]  s2_hu_third;
+  logic [1:0]   s2_lr_length_bad;
+  logic [8:0]   s2_lr_remaining [2];
+  logic [15:0]  s2_lr_next [2];
+  logic [1:0]   s2_lr_at_end;
+  logic [4:0]   s2_lr_block1 [2];
+  logic [7:0]   s2_lr_data_left [2];
+  logic         s2_dnp3_at_start;
+  logic         s2_modbus_at_start;
+  logic [15:0]  s2_fcrc [17];
+  logic [62:0]  s2_mb_tail [16];
+  logic [62:0]  s2_dn_tail [16];
+  logic [15:0]  s2_dn_final [16];
+  chain_t       s2_chain_mb [16];
+  chain_t       s2_chain_fr [16];
+  chain_t       s2_chain_hu [16];
+
+  tpe_clock_gate u_s2_gate (
+    .clk         (core_clk),
+    .enable      (s2_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_ctx                <= ctx_word_now;
+    s2_may_cont           <= (s1_fr_third | s1_hu_third) != 16'h0000;
+    s2_first              <= s1_first;
+    s2_last               <= s1_last;
+    s2_flow               <= s1_flow;
+    s2_dir                <= s1_dir;
+    s2_beat               <= s1_beat;
+    s2_count              <= s1_count;
+    s2_mb_protocol_error  <= s1_mb_protocol_error;
+    s2_mr_pid_bad         <= s1_mr_pid_bad;
+    s2_mr_length_bad      <= s1_mr_length_bad;
+    s2_mr_length_below3   <= s1_mr_length_below3;
+    s2_mr_at_end          <= s1_mr_at_end;
+    s2_fr_next_hunt       <= s1_fr_next_hunt;
+    s2_hu_next_hunt       <= s1_hu_next_hunt;
+    s2_hu_prev05          <= s1_hu_prev05;
+    s2_fr_third           <= s1_fr_third;
+    s2_hu_third           <= s1_hu_third;
+    s2_lr_length_bad      <= s1_lr_length_bad;
+    s2_lr_at_end          <= s1_lr_at_end;
+    s2_dnp3_at_start      <= s1_dnp3_at_start;
+    s2_modbus_at_start    <= s1_modbus_at_start;
+    for (int i = 0; i < 16; i++) begin
+      s2_prefix[i]    <= s1_prefix[i];
+      s2_mb_event[i]  <= s1_mb_event[i];
+      s2_mb_next[i]   <= s1_mb_next[i];
+      s2_mb_end[i]    <= s1_mb_end[i];
+      s2_fr_event[i]  <= s1_fr_event[i];
+      s2_fr_detail[i] <= s1_fr_detail[i];
+      s2_fr_next[i]   <= s1_fr_next[i];
+      s2_fr_end[i]    <= s1_fr_end[i];
+      s2_hu_event[i]  <= s1_hu_event[i];
+      s2_hu_detail[i] <= s1_hu_detail[i];
+      s2_hu_next[i]   <= s1_hu_next[i];
+      s2_hu_end[i]    <= s1_hu_end[i];
+      s2_hu_start[i]  <= s1_hu_start[i];
+    end
+    for (int i = 0; i < 5; i++) begin
+      s2_mr_next[i]      <= s1_mr_next[i];
+      s2_mr_remaining[i] <= s1_mr_remaining[i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      s2_lr_remaining[i] <= s1_lr_remaining[i];
+      s2_lr_next[i]      <= s1_lr_next[i];
+      s2_lr_block1[i]    <= s1_lr_block1[i];
+      s2_lr_data_left[i] <= s1_lr_data_left[i];
+    end
+    for (int i = 0; i < 17; i++) begin
+      s2_fcrc[i]     <= tail_fcrc[i];
+    end
+    for (int i = 0; i < 16; i++) begin
+      s2_mb_tail[i]  <= tail_mb[i];
+      s2_dn_tail[i]  <= tail_dn[i];
+      s2_dn_final[i] <= tail_dn_final[i];
+      s2_chain_mb[i] <= chain_mb[i];
+      s2_chain_fr[i] <= chain_fr[i];
+      s2_chain_hu[i] <= chain_hu[i];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: context selection
   // ==========================================================================
 
   logic         cur_live;
@@ -453,6 +793,7 @@ module parser #(
   logic [62:0]  cur_act_fixed;
   logic [15:0]  cur_crc_fixed;
   logic         cur_hit;
+  logic         cur_same_dir;
   logic         continuing;
   logic [127:0] ctx_word;
   logic [62:0]  act_in;
@@ -470,31 +811,44 @@ module parser #(
     cur_act_fixed[32:17] = cur_crc_fixed;
   end
 
-  assign cur_hit    = cur_live && (cur_flow == s1_flow);
-  assign continuing = !s1_first || s1_cont_valid;
-  assign ctx_word   = s1_fresh ? ctx_load : s1_hold;
+  assign continuing = !s2_first || s2_cont_valid;
+  assign ctx_word   = s2_ctx;
+
+  // Source of the half: the live copy as it is, the live copy's other half,
+  // or the loaded word. The selects are registered (see pipeline control).
+  logic        use_cur;
+  logic        use_pas;
+  logic [62:0] word_act;
+  logic [62:0] word_pas;
+  logic [1:0]  word_proto;
+
+  assign word_act   = s2_dir ? ctx_word[125:63] : ctx_word[62:0];
+  assign word_pas   = s2_dir ? ctx_word[62:0] : ctx_word[125:63];
+  assign word_proto = ctx_word[127:126];
 
   always_comb begin
-    if (continuing || (cur_hit && (cur_dir == s1_dir))) begin
+    if (use_cur) begin
       act_in   = cur_act;
       pas_in   = cur_pas;
       proto_in = cur_proto;
-    end else if (cur_hit) begin
+    end else if (use_pas) begin
       act_in   = cur_pas;
       pas_in   = cur_act_fixed;
       proto_in = cur_proto;
     end else begin
-      act_in   = s1_dir ? ctx_word[125:63] : ctx_word[62:0];
-      pas_in   = s1_dir ? ctx_word[62:0] : ctx_word[125:63];
-      proto_in = ctx_word[127:126];
+      act_in   = word_act;
+      pas_in   = word_pas;
+      proto_in = word_proto;
     end
   end
 
   // ==========================================================================
-  // Stage 2: protocol detection
+  // Stage 3: protocol detection
   // ==========================================================================
 
   logic        first_pass;
+  logic        detect_source;
+  logic        hunt_source;
   logic        detect_test;
   logic        found_dnp3;
   logic        found_modbus;
@@ -506,26 +860,49 @@ module parser #(
   logic        unknown_segment;
   logic        other_changed;
 
-  assign first_pass   = !s1_cont_valid;
-  assign detect_test  = first_pass && s1_first &&
-                        (!proto_in[1] || (!proto_in[0] && (act_in[3:0] == ST_MB_HUNT)));
-  assign found_dnp3   = detect_test && s1_dnp3_at_start;
-  assign found_modbus = detect_test && !s1_dnp3_at_start && s1_modbus_at_start;
+  function automatic logic detectable(logic [1:0] proto, logic [3:0] state);
+    return !proto[1] || (!proto[0] && (state == ST_MB_HUNT));
+  endfunction
+
+  // Detection is evaluated on each source and then selected, so that the
+  // half itself passes through a single select level into the loop.
+  always_comb begin
+    if (use_cur) begin
+      detect_source = detectable(cur_proto, cur_act[3:0]);
+      hunt_source   = cur_act[3:0] == ST_MB_HUNT;
+    end else if (use_pas) begin
+      detect_source = detectable(cur_proto, cur_pas[3:0]);
+      hunt_source   = cur_pas[3:0] == ST_MB_HUNT;
+    end else begin
+      detect_source = detectable(word_proto, word_act[3:0]);
+      hunt_source   = word_act[3:0] == ST_MB_HUNT;
+    end
+  end
+
+  assign first_pass   = !s2_cont_valid;
+  assign detect_test  = first_pass && s2_first && detect_source;
+  assign found_dnp3   = detect_test && s2_dnp3_at_start;
+  assign found_modbus = detect_test && !s2_dnp3_at_start && s2_modbus_at_start;
+
+  always_comb begin
+    logic keep_half;
+    keep_half = !found_dnp3 && !found_modbus;
+    act_eff   = (cur_act & {63{use_cur && keep_half}}) |
+                (cur_pas & {63{use_pas && keep_half}}) |
+                (word_act & {63{!use_cur && !use_pas && keep_half}});
+  end
 
   always_comb begin
     proto_eff = proto_in;
-    act_eff   = act_in;
     pas_eff   = pas_in;
     if (found_dnp3) begin
       proto_eff = 2'b11;
-      act_eff   = '0;
       pas_eff   = '0;
       if (proto_in[1]) begin
         pas_eff[3:0] = ST_HUNT;
       end
     end else if (found_modbus) begin
       proto_eff = 2'b10;
-      act_eff   = '0;
       if (!proto_in[1]) begin
         pas_eff = '0;
       end
@@ -533,13 +910,13 @@ module parser #(
   end
 
   assign dnp3            = proto_eff[0];
-  assign skip_beat       = !proto_eff[1] || (s1_count == 5'd0) ||
-                           (!dnp3 && (act_eff[3:0] == ST_MB_HUNT) && first_pass);
+  assign skip_beat       = !proto_eff[1] || (s2_count == 5'd0) ||
+                           (!dnp3 && hunt_source && !found_modbus && first_pass);
   assign unknown_segment = detect_test && !proto_in[1] && !found_dnp3 && !found_modbus;
   assign other_changed   = found_dnp3 || (found_modbus && !proto_in[1]);
 
   // ==========================================================================
-  // Stage 2: beat views
+  // Stage 3: beat views
   // ==========================================================================
 
   logic [7:0]  byte_at [32];
@@ -550,24 +927,24 @@ module parser #(
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       byte_at[i] = 8'h00;
-      present[i] = (i < 16) && (5'(i) < s1_count);
+      present[i] = (i < 16) && (5'(i) < s2_count);
       if (i < 16) begin
-        byte_at[i] = s1_beat[8*(i%16) +: 8];
+        byte_at[i] = s2_beat[8*(i%16) +: 8];
       end
     end
     for (int q = 0; q < 16; q++) begin
-      check[q] = s1_prefix[q] ^ step_back(RESIDUE, q + 1);
+      check[q] = s2_prefix[q] ^ step_back(RESIDUE, q + 1);
     end
     for (int p = 0; p < 32; p++) begin
       start_crc[p] = 16'h0000;
       if ((p >= 1) && (p <= 16)) begin
-        start_crc[p] = s1_prefix[(p-1)%16];
+        start_crc[p] = s2_prefix[(p-1)%16];
       end
     end
   end
 
   // ==========================================================================
-  // Stage 2: carried unit view
+  // Stage 3: carried unit view
   // ==========================================================================
 
   // unit_byte[o] is the byte at offset o of the unit carried into the beat
@@ -597,11 +974,12 @@ module parser #(
   end
 
   // ==========================================================================
-  // Stage 2: DNP3 unit carried into the beat
+  // Stage 3: DNP3 unit carried into the beat
   // ==========================================================================
 
   logic [62:0] resume_act;
   logic [15:0] resume_crc;
+  logic [15:0] resume_final;
   logic [15:0] crc_equal;
 
   // A hunt pair split over the beat boundary becomes a candidate at offset 1
@@ -618,6 +996,13 @@ module parser #(
       crc_equal[q] = resume_crc == check[q];
     end
   end
+
+  // Register at the end of the beat when no block starts inside it
+  assign resume_final = forward_beat(resume_crc) ^ s2_fcrc[0];
+
+  function automatic logic [15:0] final_from(logic [15:0] fcrc [17], logic [4:0] position);
+    return (position <= 5'd16) ? fcrc[position] : fcrc[0];
+  endfunction
 
   // First block fields
   logic [2:0]  fb_phase;
@@ -698,7 +1083,7 @@ module parser #(
     addr_high = unit_present[dir_now ? 5 : 7] ? unit_byte[dir_now ? 5 : 7] : link.addr[15:8];
     block1    = link.b1;
     if ((k <= 4'd2) && unit_present[2]) begin
-      block1 = (k == 4'd1) ? s1_lr_block1[0] : s1_lr_block1[1];
+      block1 = (k == 4'd1) ? s2_lr_block1[0] : s2_lr_block1[1];
     end
     phase = ((resume_act[3:0] >= ST_FIRST) && (resume_act[3:0] <= ST_FIRST + 4'd5)) ?
             3'(resume_act[3:0] - ST_FIRST) : 3'd5;
@@ -742,7 +1127,7 @@ module parser #(
   logic [1:0]  dr_end;
   logic [62:0] dr_end_act;
   logic        dr_end_crc;
-  logic [15:0] dr_end_v;
+  logic [15:0] dr_end_final;
   logic [19:0] dr_id;
   logic [7:0]  dr_fc;
   logic [7:0]  dr_detail;
@@ -795,7 +1180,7 @@ module parser #(
     dr_end       = END_UNIT;
     dr_end_act   = '0;
     dr_end_crc   = 1'b0;
-    dr_end_v     = resume_crc;
+    dr_end_final = resume_final;
 
     k               = link.k;
     candidate       = resume_act[3:0] == ST_CANDIDATE;
@@ -807,9 +1192,9 @@ module parser #(
     pass            = 1'b0;
     block1          = link.b1;
     data_left       = link.dl;
-    remaining       = link.rem - 9'(s1_count);
-    next_node       = (link.rem < 9'(s1_count)) ? onehot16(link.rem[4:0]) : 16'h0000;
-    at_end          = link.rem == 9'(s1_count);
+    remaining       = link.rem - 9'(s2_count);
+    next_node       = (link.rem < 9'(s2_count)) ? onehot16(link.rem[4:0]) : 16'h0000;
+    at_end          = link.rem == 9'(s2_count);
     hunt_from       = 5'd0;
     dir_now         = link.dir;
     addr_low        = link.addr[7:0];
@@ -832,12 +1217,12 @@ module parser #(
     if ((resume_act[3:0] == ST_LINK) || (resume_act[3:0] == ST_CANDIDATE)) begin
       // Length byte in this beat
       if (length_here) begin
-        block1     = (k == 4'd1) ? s1_lr_block1[0]    : s1_lr_block1[1];
-        data_left  = (k == 4'd1) ? s1_lr_data_left[0] : s1_lr_data_left[1];
-        remaining  = (k == 4'd1) ? s1_lr_remaining[0] : s1_lr_remaining[1];
-        next_node  = (k == 4'd1) ? s1_lr_next[0]      : s1_lr_next[1];
-        at_end     = (k == 4'd1) ? s1_lr_at_end[0]    : s1_lr_at_end[1];
-        length_bad = (k == 4'd1) ? s1_lr_length_bad[0] : s1_lr_length_bad[1];
+        block1     = (k == 4'd1) ? s2_lr_block1[0]    : s2_lr_block1[1];
+        data_left  = (k == 4'd1) ? s2_lr_data_left[0] : s2_lr_data_left[1];
+        remaining  = (k == 4'd1) ? s2_lr_remaining[0] : s2_lr_remaining[1];
+        next_node  = (k == 4'd1) ? s2_lr_next[0]      : s2_lr_next[1];
+        at_end     = (k == 4'd1) ? s2_lr_at_end[0]    : s2_lr_at_end[1];
+        length_bad = (k == 4'd1) ? s2_lr_length_bad[0] : s2_lr_length_bad[1];
       end else if (k >= 4'd3) begin
         length_bad = link.b1 == LENGTH_BAD;
       end
@@ -879,13 +1264,13 @@ module parser #(
           dr_slot0.kind  = EVENT_ERROR;
           dr_slot0.error = ERR_LINK_CRC;
         end
-        if (hunt_from < s1_count) begin
+        if (hunt_from < s2_count) begin
           dr_node      = onehot16(hunt_from);
           dr_node_hunt = 1'b1;
         end else begin
           dr_end = END_HUNT;
         end
-      end else if (pass && ((block1 == 5'd0) || (block_end < 6'(s1_count)))) begin
+      end else if (pass && ((block1 == 5'd0) || (block_end < 6'(s2_count)))) begin
         // Frame ends in this beat
         if (block1 == 5'd0) begin
           dr_slot0.kind = EVENT_OTHER;
@@ -906,7 +1291,7 @@ module parser #(
       end else if (pass) begin
         // First block runs past the beat
         next_data.st   = ST_FIRST + 4'(fb_phase_out);
-        next_data.blk  = 5'(6'(block1) + 6'd2 + 6'(block_start) - 6'(s1_count));
+        next_data.blk  = 5'(6'(block1) + 6'd2 + 6'(block_start) - 6'(s2_count));
         next_data.dl   = data_left;
         next_data.cls  = fb_cls_out;
         next_data.addr = {addr_high, addr_low};
@@ -914,11 +1299,11 @@ module parser #(
         next_data.fcx  = fb_fcx_out;
         dr_end_act     = 63'(next_data);
         dr_end_crc     = 1'b1;
-        dr_end_v       = start_crc[block_start];
+        dr_end_final   = final_from(s2_fcrc, block_start);
       end else begin
         // Link header still open
         next_link.st   = resume_act[3:0];
-        next_link.k    = k + 4'(s1_count);
+        next_link.k    = k + 4'(s2_count);
         next_link.dir  = dir_now;
         next_link.addr = {addr_high, addr_low};
         next_link.b1   = link.b1;
@@ -933,7 +1318,7 @@ module parser #(
         end
         dr_end_act = 63'(next_link);
         dr_end_crc = 1'b1;
-        dr_end_v   = resume_crc;
+        dr_end_final = resume_final;
       end
 
       dr_id     = {addr_high, addr_low, fb_seq_out};
@@ -953,7 +1338,7 @@ module parser #(
       skip_after      = skipping || !block_ok;
       pair_ok         = start_crc[5'(block_end) + 5'd1] == check[second_end[3:0]];
 
-      if (data.blk <= 5'(s1_count)) begin
+      if (data.blk <= 5'(s2_count)) begin
         if (!skipping) begin
           if (!block_ok) begin
             dr_slot0.kind  = EVENT_ERROR;
@@ -969,17 +1354,17 @@ module parser #(
           end
         end
         if (data.dl == 8'd0) begin
-          if (data.blk < 5'(s1_count)) begin
+          if (data.blk < 5'(s2_count)) begin
             dr_node = onehot16(data.blk);
           end else begin
             dr_end = END_IDLE;
           end
-        end else if (second_end < 6'(s1_count)) begin
+        end else if (second_end < 6'(s2_count)) begin
           if (!skip_after && !pair_ok) begin
             dr_slot1.kind  = EVENT_ERROR;
             dr_slot1.error = ERR_BLOCK_CRC;
           end
-          if (second_end + 6'd1 < 6'(s1_count)) begin
+          if (second_end + 6'd1 < 6'(s2_count)) begin
             dr_node = onehot16(5'(second_end + 6'd1));
           end else begin
             dr_end = END_IDLE;
@@ -987,15 +1372,15 @@ module parser #(
         end else begin
           // Next block runs past the beat
           next_data.st  = skip_after ? ST_SKIP : ST_LATER;
-          next_data.blk = 5'(second_end + 6'd1 - 6'(s1_count));
+          next_data.blk = 5'(second_end + 6'd1 - 6'(s2_count));
           next_data.dl  = data_left_after;
           dr_end_act    = 63'(next_data);
           dr_end_crc    = !skip_after;
-          dr_end_v      = start_crc[5'(block_end) + 5'd1];
+          dr_end_final  = final_from(s2_fcrc, 5'(block_end) + 5'd1);
         end
       end else begin
         next_data     = data;
-        next_data.blk = data.blk - 5'(s1_count);
+        next_data.blk = data.blk - 5'(s2_count);
         next_data.crc = 16'h0000;
         if (first_block) begin
           next_data.st  = ST_FIRST + 4'(fb_phase_out);
@@ -1005,7 +1390,7 @@ module parser #(
         end
         dr_end_act = 63'(next_data);
         dr_end_crc = !skipping;
-        dr_end_v   = resume_crc;
+        dr_end_final = resume_final;
       end
 
       dr_id     = {data.addr, fb_seq_out};
@@ -1020,7 +1405,7 @@ module parser #(
   end
 
   // ==========================================================================
-  // Stage 2: Modbus message carried into the beat
+  // Stage 3: Modbus message carried into the beat
   // ==========================================================================
 
   logic [15:0] mr_node;
@@ -1066,26 +1451,26 @@ module parser #(
     mr_end_act = '0;
 
     if (h <= 4'd5) begin
-      pid_bad    = mb.pid_bad || s1_mr_pid_bad[index];
-      length_bad = s1_mr_length_bad[index] || ((h == 4'd5) && mb.lenhi);
-      below3     = s1_mr_length_below3[index];
-      next_node  = s1_mr_next[index];
-      at_end     = s1_mr_at_end[index];
-      remaining  = s1_mr_remaining[index];
+      pid_bad    = mb.pid_bad || s2_mr_pid_bad[index];
+      length_bad = s2_mr_length_bad[index] || ((h == 4'd5) && mb.lenhi);
+      below3     = s2_mr_length_below3[index];
+      next_node  = s2_mr_next[index];
+      at_end     = s2_mr_at_end[index];
+      remaining  = s2_mr_remaining[index];
       have5      = unit_present[5];
     end else begin
       pid_bad    = 1'b0;
       length_bad = 1'b0;
       below3     = (h == 4'd6) ? (mb.rem < 9'd3) : (mb.rem < 9'd2);
-      next_node  = (mb.rem < 9'(s1_count)) ? onehot16(mb.rem[4:0]) : 16'h0000;
-      at_end     = mb.rem == 9'(s1_count);
-      remaining  = mb.rem - 9'(s1_count);
+      next_node  = (mb.rem < 9'(s2_count)) ? onehot16(mb.rem[4:0]) : 16'h0000;
+      at_end     = mb.rem == 9'(s2_count);
+      remaining  = mb.rem - 9'(s2_count);
       have5      = 1'b1;
     end
     function_code = (h <= 4'd7) ? unit_byte[7] : mb.fc;
     have7         = (h == 4'd8) || unit_present[7];
     have8         = unit_present[8];
-    exception     = s1_dir && function_code[7];
+    exception     = s2_dir && function_code[7];
     error5        = (h <= 4'd5) && have5 && (pid_bad || length_bad);
     error7        = !error5 && (h <= 4'd7) && have7 && exception && below3;
     release_now   = have5 && have7 && !error5 && !error7 && (!exception || have8);
@@ -1097,13 +1482,13 @@ module parser #(
 
     case (act_eff[3:0])
       ST_MB_BODY: begin
-        if (mb.rem < 9'(s1_count)) begin
+        if (mb.rem < 9'(s2_count)) begin
           mr_node = onehot16(mb.rem[4:0]);
-        end else if (mb.rem == 9'(s1_count)) begin
+        end else if (mb.rem == 9'(s2_count)) begin
           mr_end = END_IDLE;
         end else begin
           next_mb.st  = ST_MB_BODY;
-          next_mb.rem = mb.rem - 9'(s1_count);
+          next_mb.rem = mb.rem - 9'(s2_count);
           mr_end_act  = 63'(next_mb);
         end
       end
@@ -1117,7 +1502,7 @@ module parser #(
           if (release_now) begin
             mr_slot0.kind    = EVENT_RELEASE;
             mr_slot0.resumed = 1'b1;
-            mr_slot0.op      = s1_dir ? OP_LOOKUP : OP_INSERT;
+            mr_slot0.op      = s2_dir ? OP_LOOKUP : OP_INSERT;
           end
           if (have5 && (next_node != 16'h0000)) begin
             mr_node = next_node;
@@ -1129,7 +1514,7 @@ module parser #(
             mr_end_act  = 63'(next_mb);
           end else begin
             next_mb.st      = ST_MB_HEADER;
-            next_mb.h       = h + 4'(s1_count);
+            next_mb.h       = h + 4'(s2_count);
             next_mb.tid     = unit_present[1] ? tid : mb.tid;
             next_mb.pid_bad = pid_bad;
             next_mb.lenhi   = unit_present[4] ? (unit_byte[4] != 8'h00) : mb.lenhi;
@@ -1147,7 +1532,7 @@ module parser #(
   end
 
   // ==========================================================================
-  // Stage 2: message and frame starts inside the beat
+  // Stage 3: message and frame starts inside the beat
   // ==========================================================================
 
   typedef struct packed {
@@ -1187,8 +1572,8 @@ module parser #(
       node1      = '0;
       node1_hunt = 1'b0;
     end else if (!first_pass) begin
-      node1      = s1_cont_node;
-      node1_hunt = s1_cont_hunt;
+      node1      = s2_cont_node;
+      node1_hunt = s2_cont_hunt;
     end else if (dnp3) begin
       node1      = dr_node;
       node1_hunt = dr_node_hunt;
@@ -1204,26 +1589,26 @@ module parser #(
     for (int i = 0; i < 16; i++) begin
       if (node1[i]) begin
         if (!dnp3) begin
-          rec1.event_kind = rec1.event_kind | s1_mb_event[i];
-          rec1.detail     = rec1.detail | {1'b0, s1_mb_protocol_error[i]};
-          rec1.next       = rec1.next | s1_mb_next[i];
-          rec1.end_kind   = rec1.end_kind | s1_mb_end[i];
+          rec1.event_kind = rec1.event_kind | s2_mb_event[i];
+          rec1.detail     = rec1.detail | {1'b0, s2_mb_protocol_error[i]};
+          rec1.next       = rec1.next | s2_mb_next[i];
+          rec1.end_kind   = rec1.end_kind | s2_mb_end[i];
           rec1.start      = rec1.start | 4'(i);
         end else if (!node1_hunt) begin
-          rec1.event_kind = rec1.event_kind | s1_fr_event[i];
-          rec1.detail     = rec1.detail | s1_fr_detail[i];
-          rec1.next       = rec1.next | s1_fr_next[i];
-          rec1.next_hunt  = rec1.next_hunt | s1_fr_next_hunt[i];
-          rec1.end_kind   = rec1.end_kind | s1_fr_end[i];
+          rec1.event_kind = rec1.event_kind | s2_fr_event[i];
+          rec1.detail     = rec1.detail | s2_fr_detail[i];
+          rec1.next       = rec1.next | s2_fr_next[i];
+          rec1.next_hunt  = rec1.next_hunt | s2_fr_next_hunt[i];
+          rec1.end_kind   = rec1.end_kind | s2_fr_end[i];
           rec1.start      = rec1.start | 4'(i);
         end else begin
-          rec1.event_kind = rec1.event_kind | s1_hu_event[i];
-          rec1.detail     = rec1.detail | s1_hu_detail[i];
-          rec1.next       = rec1.next | s1_hu_next[i];
-          rec1.next_hunt  = rec1.next_hunt | s1_hu_next_hunt[i];
-          rec1.end_kind   = rec1.end_kind | s1_hu_end[i];
-          rec1.start      = rec1.start | s1_hu_start[i];
-          rec1.prev05     = rec1.prev05 | s1_hu_prev05[i];
+          rec1.event_kind = rec1.event_kind | s2_hu_event[i];
+          rec1.detail     = rec1.detail | s2_hu_detail[i];
+          rec1.next       = rec1.next | s2_hu_next[i];
+          rec1.next_hunt  = rec1.next_hunt | s2_hu_next_hunt[i];
+          rec1.end_kind   = rec1.end_kind | s2_hu_end[i];
+          rec1.start      = rec1.start | s2_hu_start[i];
+          rec1.prev05     = rec1.prev05 | s2_hu_prev05[i];
         end
       end
     end
@@ -1234,33 +1619,33 @@ module parser #(
     for (int i = 0; i < 16; i++) begin
       if (rec1.next[i]) begin
         if (!dnp3) begin
-          rec2.event_kind = rec2.event_kind | s1_mb_event[i];
-          rec2.detail     = rec2.detail | {1'b0, s1_mb_protocol_error[i]};
-          rec2.next       = rec2.next | s1_mb_next[i];
-          rec2.end_kind   = rec2.end_kind | s1_mb_end[i];
+          rec2.event_kind = rec2.event_kind | s2_mb_event[i];
+          rec2.detail     = rec2.detail | {1'b0, s2_mb_protocol_error[i]};
+          rec2.next       = rec2.next | s2_mb_next[i];
+          rec2.end_kind   = rec2.end_kind | s2_mb_end[i];
           rec2.start      = rec2.start | 4'(i);
         end else if (!rec1.next_hunt) begin
-          rec2.event_kind = rec2.event_kind | s1_fr_event[i];
-          rec2.detail     = rec2.detail | s1_fr_detail[i];
-          rec2.next       = rec2.next | s1_fr_next[i];
-          rec2.next_hunt  = rec2.next_hunt | s1_fr_next_hunt[i];
-          rec2.end_kind   = rec2.end_kind | s1_fr_end[i];
+          rec2.event_kind = rec2.event_kind | s2_fr_event[i];
+          rec2.detail     = rec2.detail | s2_fr_detail[i];
+          rec2.next       = rec2.next | s2_fr_next[i];
+          rec2.next_hunt  = rec2.next_hunt | s2_fr_next_hunt[i];
+          rec2.end_kind   = rec2.end_kind | s2_fr_end[i];
           rec2.start      = rec2.start | 4'(i);
         end else begin
-          rec2.event_kind = rec2.event_kind | s1_hu_event[i];
-          rec2.detail     = rec2.detail | s1_hu_detail[i];
-          rec2.next       = rec2.next | s1_hu_next[i];
-          rec2.next_hunt  = rec2.next_hunt | s1_hu_next_hunt[i];
-          rec2.end_kind   = rec2.end_kind | s1_hu_end[i];
-          rec2.start      = rec2.start | s1_hu_start[i];
-          rec2.prev05     = rec2.prev05 | s1_hu_prev05[i];
+          rec2.event_kind = rec2.event_kind | s2_hu_event[i];
+          rec2.detail     = rec2.detail | s2_hu_detail[i];
+          rec2.next       = rec2.next | s2_hu_next[i];
+          rec2.next_hunt  = rec2.next_hunt | s2_hu_next_hunt[i];
+          rec2.end_kind   = rec2.end_kind | s2_hu_end[i];
+          rec2.start      = rec2.start | s2_hu_start[i];
+          rec2.prev05     = rec2.prev05 | s2_hu_prev05[i];
         end
       end
     end
   end
 
   // ==========================================================================
-  // Stage 2: state of the last unit that starts inside the beat
+  // Stage 3: state of the last unit that starts inside the beat
   // ==========================================================================
 
   logic        has_node1;
@@ -1269,158 +1654,95 @@ module parser #(
   node_t       last_rec;
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0] last_onehot;
-  logic [7:0]  node_byte [15];
-  logic [14:0] node_present;
-  logic [3:0]  node_count;
+  logic [62:0] last_mb_tail;
+  logic [62:0] last_dn_tail;
+  logic [15:0] last_dn_final;
   logic [62:0] node_end_act;
   logic        node_end_crc;
-  logic [15:0] node_end_v;
+  logic [15:0] node_end_final;
+
+  chain_t      last_chain;
 
   assign has_node1   = node1 != 16'h0000;
   assign has_node2   = rec1.next != 16'h0000;
   assign last_rec    = has_node2 ? rec2 : rec1;
-  assign last_onehot = onehot16({1'b0, last_rec.start});
-  assign node_count  = 4'(s1_count - {1'b0, last_rec.start});
+  assign last_onehot = last_chain.last;
 
   always_comb begin
-    for (int o = 0; o < 15; o++) begin
-      node_byte[o]    = 8'h00;
-      node_present[o] = 1'b0;
-      for (int i = 0; i < 16; i++) begin
-        if (last_onehot[i]) begin
-          node_byte[o]    = node_byte[o] | byte_at[i+o];
-          node_present[o] = node_present[o] | present[i+o];
+    last_chain = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (node1[i]) begin
+        if (!dnp3) begin
+          last_chain = last_chain | s2_chain_mb[i];
+        end else if (!node1_hunt) begin
+          last_chain = last_chain | s2_chain_fr[i];
+        end else begin
+          last_chain = last_chain | s2_chain_hu[i];
         end
       end
     end
   end
 
+  // The prepared chain must agree with the two table lookups
+  always_ff @(posedge core_clk) begin
+    if (rst_n && s2_valid && has_node1) begin
+      assert (last_chain.last == onehot16({1'b0, last_rec.start}));
+      assert (last_chain.end_kind == last_rec.end_kind);
+      assert (last_chain.prev05 == last_rec.prev05);
+    end
+  end
+
   always_comb begin
-    mb_half_t    next_mb;
-    link_half_t  next_link;
-    data_half_t  next_data;
-    logic        released;
-    logic [8:0]  mb_remaining;
-    logic [8:0]  fr_remaining;
-    logic [4:0]  fr_block1;
-    logic [7:0]  fr_data_left;
-    logic [4:0]  fr_block_left;
-    logic [1:0]  fr_class;
-    logic        dir_now;
-    logic [15:0] addr;
-    logic [4:0]  avail;
-    logic [2:0]  phase;
-    logic [15:0] block_crc;
-    logic [15:0] link_crc;
-
-    next_mb   = '0;
-    next_link = '0;
-    next_data = '0;
-
-    released      = 1'b0;
-    mb_remaining  = '0;
-    fr_remaining  = '0;
-    fr_block1     = '0;
-    fr_data_left  = '0;
-    fr_block_left = '0;
-    fr_class      = '0;
-    link_crc      = '0;
-    block_crc     = '0;
+    last_mb_tail  = '0;
+    last_dn_tail  = '0;
+    last_dn_final = '0;
     for (int i = 0; i < 16; i++) begin
       if (last_onehot[i]) begin
-        released      = released | (s1_mb_event[i] == EVENT_RELEASE);
-        mb_remaining  = mb_remaining | s1_mb_remaining[i];
-        fr_remaining  = fr_remaining | s1_fr_remaining[i];
-        fr_block1     = fr_block1 | s1_fr_block1[i];
-        fr_data_left  = fr_data_left | s1_fr_data_left[i];
-        fr_block_left = fr_block_left | s1_fr_block_left[i];
-        fr_class      = fr_class | s1_fr_class[i];
-        link_crc      = link_crc | start_crc[i];
-        block_crc     = block_crc | start_crc[i+10];
+        last_mb_tail  = last_mb_tail | s2_mb_tail[i];
+        last_dn_tail  = last_dn_tail | s2_dn_tail[i];
+        last_dn_final = last_dn_final | s2_dn_final[i];
       end
     end
+  end
 
-    dir_now = node_byte[3][7];
-    addr    = dir_now ? {node_byte[5], node_byte[4]} : {node_byte[7], node_byte[6]};
-    for (int o = 0; o < 5; o++) begin
-      avail[o] = node_present[10+o] && (5'(o) < fr_block1);
-    end
-    phase = 3'd0;
-    for (int o = 0; o < 5; o++) begin
-      if (avail[o]) begin
-        phase = 3'(o + 1);
-      end
-    end
+  always_comb begin
+    node_end_act   = '0;
+    node_end_crc   = 1'b0;
+    node_end_final = last_dn_final;
 
-    node_end_act = '0;
-    node_end_crc = 1'b0;
-    node_end_v   = link_crc;
-
-    case (last_rec.end_kind)
+    case (last_chain.end_kind)
       END_IDLE: begin
         node_end_act = '0;
       end
 
       END_HUNT: begin
         node_end_act[3:0] = dnp3 ? ST_HUNT : ST_MB_HUNT;
-        node_end_act[4]   = dnp3 && last_rec.prev05;
+        node_end_act[4]   = dnp3 && last_chain.prev05;
       end
 
       default: begin
         if (!dnp3) begin
-          if (!node_present[5] || !released) begin
-            next_mb.st      = ST_MB_HEADER;
-            next_mb.h       = node_count;
-            next_mb.tid     = {node_byte[0], node_byte[1]};
-            next_mb.pid_bad = (node_byte[2] != 8'h00) || (node_byte[3] != 8'h00);
-            next_mb.lenhi   = node_byte[4] != 8'h00;
-            next_mb.rem     = node_present[5] ? mb_remaining : 9'd0;
-            next_mb.fc      = node_byte[7];
-          end else begin
-            next_mb.st  = ST_MB_BODY;
-            next_mb.rem = mb_remaining;
-          end
-          node_end_act = 63'(next_mb);
-        end else if (!node_present[9] || (last_rec.end_kind == END_CANDIDATE)) begin
-          next_link.st   = (last_rec.end_kind == END_CANDIDATE) ? ST_CANDIDATE : ST_LINK;
-          next_link.k    = node_count;
-          next_link.dir  = node_present[3] && dir_now;
-          next_link.addr = addr;
-          if (node_present[2]) begin
-            next_link.b1  = (node_byte[2] < 8'd5) ? LENGTH_BAD : fr_block1;
-            next_link.dl  = fr_data_left;
-            next_link.rem = fr_remaining;
-          end
-          node_end_act = 63'(next_link);
-          node_end_crc = 1'b1;
-          node_end_v   = link_crc;
+          node_end_act = last_mb_tail;
         end else begin
-          next_data.st   = ST_FIRST + 4'(phase);
-          next_data.blk  = fr_block_left;
-          next_data.dl   = fr_data_left;
-          next_data.addr = addr;
-          next_data.seq  = node_byte[11][3:0];
-          if (avail[2]) begin
-            next_data.cls = fr_class;
-            next_data.fcx = (avail[4] && (fr_class == OP_LOOKUP)) ? node_byte[14] : node_byte[12];
-          end else begin
-            next_data.cls = OP_NONE;
-            next_data.fcx = {5'd0, avail[1] && node_byte[11][7], avail[0] && node_byte[10][6],
-                             dir_now};
-          end
-          if (!avail[1]) begin
-            next_data.seq = 4'd0;
-          end
-          node_end_act = 63'(next_data);
+          node_end_act = last_dn_tail;
           node_end_crc = 1'b1;
-          node_end_v   = block_crc;
+          if (last_chain.end_kind == END_CANDIDATE) begin
+            node_end_act[3:0] = ST_CANDIDATE;
+          end
         end
       end
     endcase
   end
 
+  // A candidate never holds its whole link header in the beat
+  always_ff @(posedge core_clk) begin
+    if (rst_n && s2_valid && dnp3 && has_node1 && (last_chain.end_kind == END_CANDIDATE)) begin
+      assert (last_dn_tail[3:0] == ST_LINK);
+    end
+  end
+
   // ==========================================================================
-  // Stage 2: step result
+  // Stage 3: step result
   // ==========================================================================
 
   logic [62:0] step_act;
@@ -1439,14 +1761,13 @@ module parser #(
     logic [1:0]  end_kind;
     logic [62:0] end_act;
     logic        end_crc;
-    logic [15:0] end_v;
-    logic [15:0] final_crc;
+    logic [15:0] end_final;
 
     step_pas   = pas_eff;
     step_proto = proto_eff;
     step_defer = 4'd0;
 
-    step_cont      = dnp3 && ((node1 & (node1_hunt ? s1_hu_third : s1_fr_third)) != '0);
+    step_cont      = dnp3 && ((node1 & (node1_hunt ? s2_hu_third : s2_fr_third)) != '0);
     step_cont_hunt = rec2.next_hunt;
     step_cont_node = rec2.next;
 
@@ -1456,8 +1777,8 @@ module parser #(
       step_slot[0] = dnp3 ? dr_slot0 : mr_slot0;
       step_slot[1] = dnp3 ? dr_slot1 : SLOT_NONE;
     end
-    step_slot[2] = node_slot(rec1, dnp3, s1_dir);
-    step_slot[3] = node_slot(rec2, dnp3, s1_dir);
+    step_slot[2] = node_slot(rec1, dnp3, s2_dir);
+    step_slot[3] = node_slot(rec2, dnp3, s2_dir);
 
     step_id     = dnp3 ? dr_id : mr_id;
     step_fc     = dnp3 ? dr_fc : mr_fc;
@@ -1466,13 +1787,13 @@ module parser #(
     if (has_node1) begin
       end_kind = END_UNIT;
       end_act  = node_end_act;
-      end_crc  = node_end_crc;
-      end_v    = node_end_v;
+      end_crc   = node_end_crc;
+      end_final = node_end_final;
     end else begin
       end_kind = dnp3 ? dr_end : mr_end;
       end_act  = dnp3 ? dr_end_act : mr_end_act;
-      end_crc  = dnp3 && dr_end_crc;
-      end_v    = dr_end_v;
+      end_crc   = dnp3 && dr_end_crc;
+      end_final = dr_end_final;
       if (end_kind == END_IDLE) begin
         end_act = '0;
         end_crc = 1'b0;
@@ -1483,11 +1804,6 @@ module parser #(
       end
     end
 
-    // The register is advanced over the whole zero-padded beat
-    for (int i = 0; i < 16; i++) begin
-      final_crc[i] = ^((end_v ^ s1_prefix[15]) & FORWARD_BEAT[16*i +: 16]);
-    end
-
     if (skip_beat) begin
       step_act = act_eff;
     end else if (step_cont) begin
@@ -1495,15 +1811,15 @@ module parser #(
     end else begin
       step_act = end_act;
       if (end_crc) begin
-        step_act[32:17] = final_crc;
-        step_defer      = 4'(5'd16 - s1_count);
+        step_act[32:17] = end_final;
+        step_defer      = 4'(5'd16 - s2_count);
       end
     end
   end
 
   // The table lookup must agree with the walked chain
   always_ff @(posedge core_clk) begin
-    if (rst_n && s1_valid) begin
+    if (rst_n && s2_valid) begin
       assert (step_cont == (has_node2 && (rec2.next != 16'h0000)));
     end
   end
@@ -1535,12 +1851,17 @@ module parser #(
 
   // A new segment may replace the context only once the previous one has
   // been written back, unless it continues that same flow.
-  assign fix_stall    = s1_first && first_pass && cur_hit && (cur_dir == s1_dir) &&
+  assign fix_stall    = s2_first && first_pass && cur_hit && cur_same_dir &&
                         (cur_defer != 4'd0);
-  assign retire_stall = s1_first && first_pass && !cur_hit && cur_pending && !push_done;
-  assign step         = s1_valid && r2_ready && !fix_stall && !retire_stall;
+  assign retire_stall = s2_first && first_pass && !cur_hit && cur_pending && !push_done;
+  assign step         = s2_valid && r2_ready && !fix_stall && !retire_stall;
   assign step_done    = step && !step_cont;
-  assign beat_take    = beat_valid && (!s1_valid || step_done);
+
+  // The stage 2 register is refilled only after a beat that cannot need a
+  // second pass, which keeps the loop out of the ready path. A beat whose
+  // chain might hold a third unit leaves a one-cycle bubble behind it.
+  assign s2_load      = s1_valid && (!s2_valid || (step && !s2_may_cont));
+  assign beat_take    = beat_valid && (!s1_valid || s2_load);
   assign s1_load      = beat_take;
 
   assign ctx_read      = beat_take && beat_first;
@@ -1554,39 +1875,108 @@ module parser #(
   // Stage 1 control
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      s1_valid      <= 1'b0;
-      s1_fresh      <= 1'b0;
-      s1_cont_valid <= 1'b0;
-      s1_cont_hunt  <= 1'b0;
-      s1_cont_node  <= '0;
+      s1_valid <= 1'b0;
+      s1_fresh <= 1'b0;
     end else begin
       s1_fresh <= s1_load;
       if (s1_load) begin
-        s1_valid      <= 1'b1;
-        s1_cont_valid <= 1'b0;
-      end else if (step_done) begin
-        s1_valid      <= 1'b0;
-        s1_cont_valid <= 1'b0;
-      end else if (step) begin
-        s1_cont_valid <= 1'b1;
-        s1_cont_hunt  <= step_cont_hunt;
-        s1_cont_node  <= step_cont_node;
+        s1_valid <= 1'b1;
+      end else if (s2_load) begin
+        s1_valid <= 1'b0;
       end
     end
   end
 
-  // Context copy from memory, kept while the first beat waits
+  // Stage 2 control
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      s2_valid      <= 1'b0;
+      s2_cont_valid <= 1'b0;
+      s2_cont_hunt  <= 1'b0;
+      s2_cont_node  <= '0;
+    end else begin
+      if (s2_load) begin
+        s2_valid      <= 1'b1;
+        s2_cont_valid <= 1'b0;
+      end else if (step_done) begin
+        s2_valid      <= 1'b0;
+        s2_cont_valid <= 1'b0;
+      end else if (step) begin
+        s2_cont_valid <= 1'b1;
+        s2_cont_hunt  <= step_cont_hunt;
+        s2_cont_node  <= step_cont_node;
+      end
+    end
+  end
+
+  // Live copy match of the stage 2 beat, registered so that the flow compare
+  // stays out of the loop
+  logic       hit_live;
+  logic [8:0] hit_flow;
+  logic [8:0] hit_stage_flow;
+  logic       hit_dir;
+  logic       hit_stage_dir;
+
+  assign hit_live       = step || (cur_live && !(clear_written && (cur_flow == clear_flow)));
+  assign hit_flow       = step ? s2_flow : cur_flow;
+  assign hit_dir        = step ? s2_dir : cur_dir;
+  assign hit_stage_flow = s2_load ? s1_flow : s2_flow;
+  assign hit_stage_dir  = s2_load ? s1_dir : s2_dir;
+
+  logic       hit_next;
+  logic       same_dir_next;
+  logic       use_cur_next;
+
+  assign hit_next      = hit_live && (hit_flow == hit_stage_flow);
+  assign same_dir_next = hit_dir == hit_stage_dir;
+
+  // A beat that stays after a step is on its second pass, and a beat that
+  // leaves without a successor makes the value unused.
+  always_comb begin
+    if (s2_load) begin
+      use_cur_next = !s1_first || (hit_next && same_dir_next);
+    end else if (step) begin
+      use_cur_next = 1'b1;
+    end else begin
+      use_cur_next = continuing || (hit_next && same_dir_next);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cur_hit      <= 1'b0;
+      cur_same_dir <= 1'b0;
+      use_cur      <= 1'b0;
+      use_pas      <= 1'b0;
+    end else begin
+      cur_hit      <= hit_next;
+      cur_same_dir <= same_dir_next;
+      use_cur      <= use_cur_next;
+      use_pas      <= !use_cur_next && hit_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && s2_valid) begin
+      assert (cur_hit == (cur_live && (cur_flow == s2_flow)));
+      assert (cur_same_dir == (cur_dir == s2_dir));
+      assert (use_cur == (continuing || (cur_hit && cur_same_dir)));
+      assert (use_pas == (!use_cur && cur_hit));
+    end
+  end
+
+  // Context word kept while the first beat waits in stage 1
   logic hold_clk;
 
   tpe_clock_gate u_hold_gate (
     .clk         (core_clk),
-    .enable      (s1_fresh && !step),
+    .enable      (s1_valid && !s2_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    s1_hold <= ctx_load;
+    s1_hold <= ctx_word_now;
   end
 
   // Live context
@@ -1602,18 +1992,18 @@ module parser #(
     end else begin
       if (step) begin
         cur_live  <= 1'b1;
-        cur_flow  <= s1_flow;
-        cur_dir   <= s1_dir;
+        cur_flow  <= s2_flow;
+        cur_dir   <= s2_dir;
         cur_defer <= step_defer;
-        cur_open  <= !(s1_last && !step_cont);
-        if (s1_first && first_pass) begin
+        cur_open  <= !(s2_last && !step_cont);
+        if (s2_first && first_pass) begin
           cur_dirty <= (cur_hit && cur_pending && wb_changed) || other_changed;
         end else begin
           cur_dirty <= cur_dirty || other_changed;
         end
-        if (s1_last && !step_cont) begin
+        if (s2_last && !step_cont) begin
           cur_pending <= 1'b1;
-        end else if (s1_first && first_pass) begin
+        end else if (s2_first && first_pass) begin
           cur_pending <= 1'b0;
         end
       end else begin
@@ -1635,7 +2025,7 @@ module parser #(
       cur_act   <= step_act;
       cur_pas   <= step_pas;
       cur_proto <= step_proto;
-      if (s1_first && first_pass) begin
+      if (s2_first && first_pass) begin
         cur_orig_canonical <= act_in_canonical;
         cur_orig_state     <= act_in[3:0];
       end
@@ -1645,7 +2035,7 @@ module parser #(
   end
 
   // ==========================================================================
-  // Stage 2 to 3: event slots
+  // Stage 3 to 4: event slots
   // ==========================================================================
 
   logic         r2_valid;
@@ -1749,9 +2139,9 @@ module parser #(
     r2_slot    <= step_slot;
     r2_other   <= step_other;
     r2_unknown <= unknown_segment;
-    r2_beat    <= s1_beat;
-    r2_flow    <= s1_flow;
-    r2_dir     <= s1_dir;
+    r2_beat    <= s2_beat;
+    r2_flow    <= s2_flow;
+    r2_dir     <= s2_dir;
     r2_dnp3    <= dnp3;
     r2_id      <= step_id;
     r2_fc      <= step_fc;
@@ -1786,7 +2176,7 @@ module parser #(
   assign lane_resumed_detail = r2_detail;
 
   // ==========================================================================
-  // Stage 3: records and errors
+  // Stage 4: records and errors
   // ==========================================================================
 
   always_ff @(posedge core_clk) begin
@@ -1905,6 +2295,7 @@ module parser #(
 
   assign clear_flow_live = clear_flow_queued ||
                            (s1_valid && (s1_flow == clear_flow)) ||
+                           (s2_valid && (s2_flow == clear_flow)) ||
                            ((cur_open || cur_pending) && (cur_flow == clear_flow)) ||
                            (r2_valid && (r2_flow == clear_flow)) ||
                            record_live;
