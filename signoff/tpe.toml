@@ -2,7 +2,7 @@
 # tpe.toml : sign-off configuration of the tpe block
 # ============================================================================
 
-include = ["signoff/tpe.limits.toml"]
+include = ["signoff/tpe.limits.toml", "signoff/tpe.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -26,3 +26,63 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Ports the locked budgets leave out in func
+# ----------------------------------------------------------------------------
+
+# The core reset takes the ingress budget; the APB reset the APB budget.
+[[timing.port]]
+name      = "core_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Scan ports are static or unused in func and keep the core port budgets.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*_clk"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Crossings between apb_clk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_cdc_handshake.request", "u_apb_regs.apb_reset_n"]
+reason = "APB request level of the register handshake; APB reset state for the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_cdc_handshake.acknowledge", "u_apb_regs.u_core_regs.core_ready", "u_apb_regs.u_core_regs.clear_req"]
+reason = "core acknowledge of the register handshake; core ready and clear busy for STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_cdc_handshake.held_word", "u_apb_regs.u_cdc_handshake.held_write", "u_apb_regs.u_cdc_handshake.held_wdata"]
+to     = ["u_apb_regs.u_cdc_handshake.command_word", "u_apb_regs.u_cdc_handshake.command_write", "u_apb_regs.u_cdc_handshake.command_wdata"]
+reason = "held while the request is high; captured when the synchronized request is taken"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_cdc_handshake.held_read_data", "u_apb_regs.u_cdc_handshake.held_error"]
+to     = ["u_apb_regs.u_apb_slave.read_data", "u_apb_regs.u_apb_slave.error"]
+reason = "held until the next request; captured when the synchronized acknowledge completes the access"

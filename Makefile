@@ -1,0 +1,119 @@
+# ============================================================================
+# Makefile : tpe build targets
+# ============================================================================
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(ROOT)/build
+
+.PHONY: all platform synth floorplan place cts grt route final bumps check-floorplan FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Physical flow settings
+# ----------------------------------------------------------------------------
+
+WORK_HOME ?= $(BUILD)/tpe
+NUM_CORES ?= 8
+STAMPS    := $(WORK_HOME)/stamps
+RESULTS   := $(WORK_HOME)/results/asap7/tpe/base
+PLATFORM  := $(BUILD)/platform/asap7_7m
+
+RTL ?= $(ROOT)/rtl/tpe_pkg.sv $(filter-out $(ROOT)/rtl/tpe_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+# The platform's config.mk sets DONT_USE_CELLS outright, so the list is given
+# here on ORFS's command line. DFFHQx4 has no scan twin. The scan flops are
+# usable, so that repair can size them after scan replacement.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(RTL)" \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  $(ORFS_ARGS)
+
+# ----------------------------------------------------------------------------
+# Stage inputs, hashed by content
+# ----------------------------------------------------------------------------
+
+INPUTS_platform  := $(ROOT)/flow/derive_platform.py \
+                    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+INPUTS_synth     := $(RTL) $(ROOT)/flow/config.mk $(wildcard $(ROOT)/flow/*.sdc)
+INPUTS_floorplan := $(ROOT)/flow/floorplan_size.tcl $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/pins.tcl \
+                    $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/integration/flow_engine_ports.txt
+INPUTS_place     := $(ROOT)/flow/scan_stitch.tcl
+INPUTS_cts       := $(ROOT)/flow/cts_prepare.tcl $(ROOT)/flow/cts_finish.tcl
+INPUTS_grt       := $(ROOT)/flow/config.mk
+INPUTS_route     := $(ROOT)/flow/config.mk
+INPUTS_final     := $(ROOT)/flow/config.mk
+
+# A hash file is written only when its content changes, so a stage reruns on
+# changed content and never on a touched file.
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*) | sed 's| .*/| |'; echo '$(notdir $(RTL)) $(DONT_USE) $(ORFS_ARGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Later stages follow the derived files' content, not the date of the run.
+platform: $(STAMPS)/platform.content
+$(STAMPS)/platform.done: $(STAMPS)/platform.hash
+	rm -rf $(PLATFORM)
+	python3 $(ROOT)/flow/derive_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM)
+	touch $@
+
+$(STAMPS)/platform.content: $(STAMPS)/platform.done
+	@find -L $(PLATFORM) -type f | sort | xargs sha256sum | sed 's| .*/| |' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/platform.content
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Bump feed points and floorplan check
+# ----------------------------------------------------------------------------
+
+bumps: $(STAMPS)/floorplan.done
+	TPE_BUMPS_DB=$(RESULTS)/2_floorplan.odb TPE_BUMPS_TOML=$(ROOT)/signoff/tpe.bumps.toml \
+	  openroad -no_init -no_splash -exit -threads 1 $(ROOT)/flow/bumps.tcl
+
+check-floorplan: $(STAMPS)/place.done
+	python3 $(ROOT)/scripts/check_floorplan.py --results $(RESULTS) --config $(ROOT)/flow/config.mk

@@ -1,0 +1,27 @@
+# ============================================================================
+# cts_prepare.tcl : SRAM clock pins off the tree before synthesis
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# The tree builder would put the SRAMs on a macro tree of their own. Their clock
+# pins are hung one level above the register leaves once the tree is built.
+# The clock port is kept, since the nets between port and pin can change.
+set ::tpe_sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { set net "NULL"; break }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { error "[$inst getName] is not clocked from a port through buffers" }
+  lappend ::tpe_sram_clocks [list [$inst getName] [[lindex [$net getBTerms] 0] getName]]
+  $clock_pin disconnect
+}
+puts "tpe clock tree: [llength $::tpe_sram_clocks] SRAM clock pins taken off"
+
+# Clock wires are estimated on M5 rather than the platform's average layer.
+set_wire_rc -clock -layer M5

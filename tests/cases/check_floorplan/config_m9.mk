@@ -1,0 +1,85 @@
+# ============================================================================
+# config_m9.mk : flow settings that route up to M9
+# ============================================================================
+
+TPE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME   = tpe
+export PLATFORM      = asap7
+export PLATFORM_DIR  = $(TPE_ROOT)/build/platform/asap7_7m
+
+export VERILOG_FILES ?= $(TPE_ROOT)/rtl/tpe_pkg.sv \
+                        $(filter-out $(TPE_ROOT)/rtl/tpe_pkg.sv,$(sort $(wildcard $(TPE_ROOT)/rtl/*.sv)))
+export SDC_FILE       = $(TPE_ROOT)/flow/tpe_func.sdc
+export TPE_SDC        = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef \
+                         $(KIT_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Corners and threshold voltages
+# ----------------------------------------------------------------------------
+
+# Synthesis and single-corner steps use the slow corner.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export ASAP7_USE_VT   = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan replacement and power grid
+# ----------------------------------------------------------------------------
+
+export TPE_UTILIZATION   = 0.53
+export TPE_ASPECT_RATIO  = 1.6
+export TPE_CORE_MARGIN   = 2.16
+export TPE_ENGINE_PORTS  = $(TPE_ROOT)/integration/flow_engine_ports.txt
+
+export PRE_FLOORPLAN_TCL  = $(TPE_ROOT)/flow/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(TPE_ROOT)/flow/floorplan.tcl
+export PDN_TCL            = $(TPE_ROOT)/flow/pdn.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+# ----------------------------------------------------------------------------
+# Placement and scan stitching
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TPE_ROOT)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TPE_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(TPE_ROOT)/flow/cts_finish.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M9
+export MIN_CLK_ROUTING_LAYER = M4
