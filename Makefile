@@ -33,6 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL)" \
   DONT_USE_CELLS="$(DONT_USE)" \
+  PRE_DETAIL_PLACE_TCL=$(ROOT)/flow/place_connect.tcl \
   $(ORFS_ARGS)
 
 # ----------------------------------------------------------------------------
@@ -44,7 +45,7 @@ INPUTS_platform  := $(ROOT)/flow/derive_platform.py \
 INPUTS_synth     := $(RTL) $(ROOT)/flow/config.mk $(wildcard $(ROOT)/flow/*.sdc)
 INPUTS_floorplan := $(ROOT)/flow/floorplan_size.tcl $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/pins.tcl \
                     $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/integration/flow_engine_ports.txt
-INPUTS_place     := $(ROOT)/flow/scan_stitch.tcl
+INPUTS_place     := $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_connect.tcl
 INPUTS_cts       := $(ROOT)/flow/cts_prepare.tcl $(ROOT)/flow/cts_finish.tcl
 INPUTS_grt       := $(ROOT)/flow/config.mk
 INPUTS_route     := $(ROOT)/flow/config.mk
@@ -117,3 +118,11 @@ bumps: $(STAMPS)/floorplan.done
 
 check-floorplan: $(STAMPS)/place.done
 	python3 $(ROOT)/scripts/check_floorplan.py --results $(RESULTS) --config $(ROOT)/flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Integration checks (the README's test command)
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash $(ROOT)/scripts/ci.sh

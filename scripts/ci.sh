@@ -47,6 +47,9 @@ step xprop_bad expect_fail bash scripts/xprop_sim.sh tests/cases/xprop_unreset_r
 step place make place
 step early signoff run signoff/tpe.toml --early $placed --out build/ci/early
 step floorplan make check-floorplan
+step supply env TPE_ODB=$placed openroad -no_init -no_splash -exit scripts/check_supply.tcl
+TPE_ODB=$placed TPE_OUT=build/ci/cases/supply_cut.odb openroad -no_init -no_splash -exit tests/cases/make_supply_case.tcl > /dev/null 2>&1
+step supply_bad expect_fail env TPE_ODB=build/ci/cases/supply_cut.odb openroad -no_init -no_splash -exit scripts/check_supply.tcl
 
 echo "=== summary"
 printf '%s\n' "${results[@]}"
