@@ -33,7 +33,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL)" \
   DONT_USE_CELLS="$(DONT_USE)" \
-  PRE_DETAIL_PLACE_TCL=$(ROOT)/flow/place_connect.tcl \
   $(ORFS_ARGS)
 
 # ----------------------------------------------------------------------------

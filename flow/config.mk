@@ -66,8 +66,9 @@ export MACRO_ROWS_HALO_Y  = 2
 # Placement and scan stitching
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY       = 0.60
+export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TPE_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TPE_ROOT)/flow/place_connect.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

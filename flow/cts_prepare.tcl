@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_prepare.tcl : SRAM clock pins off the tree before synthesis
+# cts_prepare.tcl : SRAM clock pins off the tree before its synthesis
 # ============================================================================
 
 set block [ord::get_db_block]

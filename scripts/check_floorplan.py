@@ -130,6 +130,10 @@ def gather(floorplan_path, placed_path, out_path):
                           if box.getTechVia() else [box.getBlockVia().getBottomLayer(), box.getBlockVia().getTopLayer()])})
 
         if stage == "placed":
+            stage_facts["unsupplied"] = sorted(
+                inst.getName() for inst in block.getInsts()
+                for iterm in inst.getITerms()
+                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None)
             stage_facts["chains"] = trace_chains(block)
             stage_facts["flops"] = {}
             stage_facts["enables"] = {"total": 0, "on_scan_en": 0, "off": []}
@@ -380,6 +384,10 @@ def check_placed(report, facts, config_text, ports_path):
     report.item("scan chains", not problems,
                 "; ".join(problems[:5]) or f"16 chains, lengths {[len(chain['flops']) for chain in chains]}, "
                 f"{enables['on_scan_en']} enables on scan_en")
+
+    unsupplied = facts["unsupplied"]
+    report.item("supply pins", not unsupplied,
+                f"{len(unsupplied)} instances with an unconnected supply pin{' (' + unsupplied[0] + ')' if unsupplied else ''}")
 
     high = [layer for layer in facts["supply_layers"] + facts["supply_vias"] if layer in REMOVED_LAYERS or layer in ("V9", "Pad")]
     tech_high = [layer for layer in REMOVED_LAYERS if layer in facts["layers"]]

@@ -32,6 +32,8 @@ expect_fail() {
 }
 
 placed=build/tpe/results/asap7/tpe/base/3_place.odb
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python3}
 
 # Function: lock, design and bench
 step function signoff run signoff/tpe.toml --only lock,design,bench --out build/ci/function

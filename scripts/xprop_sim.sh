@@ -7,7 +7,7 @@ set -euo pipefail
 
 netlist=$1
 out=${2:-build/xprop}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
 [ -f "$netlist" ] || { echo "FAIL xprop: no netlist $netlist"; exit 1; }

@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. runs.rst : table of the deciding runs
+.. ===========================================================================
+
+Runs
+====
+
+Each run that decided something is listed below, newest last. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of setup
+uncertainty; hold at the fast corner. A dash means the stage was not reached.
+
+.. table:: Run table
+
+   ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
+   Date        Run                              Stage        WNS (ps)  TNS (ns)   Hold    Overflow  DRC    Std-cell area
+   ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
+   2026-12-22  first synthesis, LANES 1 and 2   synthesis    --        --         --      --        --     64,246 and 66,663
+                                                                                                           cells
+   2026-12-22  trial placement, LANES 1         detailed     -404      -75.4      136     --        --     9,972 um2,
+                                                placement                         viol.                    75,109 cells
+   ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
+
+Records: ``2026-12-22-first-synthesis.rst``, ``2026-12-22-trial-place.rst``.
