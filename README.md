@@ -82,7 +82,7 @@ The project needs the tools of the `chip` machine, used where they lie:
   at placement; the table's compare path by about 260 ps.
 - Mixed 1- and 2-beat segments on one context macro stall ingress to about
   750 beats per 1,000 cycles (design review R20); the `hazards` run fails on
-  it and is listed in `tb/pending`.
+  it and is listed in `signoff/pending`.
 - Cell count is 33% over the planned 49,000, mostly in the parser.
 - Clock tree, routing, GDS, IR drop, DRC, LVS, coverage, mutants, gate-level
   simulation, scan shift simulation and the full sign-off are not run yet.
