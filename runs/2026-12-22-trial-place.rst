@@ -8,8 +8,8 @@ Trial placement of the full netlist
 Run
 ---
 
-The full RTL with ``LANES = 1`` and the restructured parser (commit "Parser:
-register the context word before the parse loop ...") was taken through
+The full RTL with ``LANES = 1`` and the restructured parser (commit
+``d549ebb``) was taken through
 ``make place``: synthesis at SS with LVT, RVT and SLVT, the floorplan sized
 for 53% start utilization, macro and pin placement, the M1 to M7 grid, scan
 replacement, global placement with scan stitching, repair and detailed

@@ -18,8 +18,8 @@ not been run yet.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure. Commit `lanes1-parser-e2` is the commit "Parser: register the context
-word before the parse loop ..." with `LANES = 1`.
+figure. The bench figures and the trial placement come from commit `d549ebb`
+(RTL with `LANES = 1` and the restructured parser).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
