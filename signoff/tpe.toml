@@ -83,6 +83,6 @@ reason = "held while the request is high; captured when the synchronized request
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.u_cdc_handshake.held_read_data", "u_apb_regs.u_cdc_handshake.held_error"]
-to     = ["u_apb_regs.u_apb_slave.read_data", "u_apb_regs.u_apb_slave.error"]
+from   = ["u_apb_regs.u_cdc_handshake.reply_data", "u_apb_regs.u_cdc_handshake.reply_error"]
+to     = ["u_apb_regs.u_apb_slave.apb_prdata", "u_apb_regs.u_apb_slave.apb_pslverr"]
 reason = "held until the next request; captured when the synchronized acknowledge completes the access"
