@@ -113,6 +113,62 @@ proc order_strip {units} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# A chain's last flop drives its scan_out port in functional mode too, so it
+# may not sample the other clock domain: no first synchronizer stage, and no
+# flop with a flop of the other clock within four gates ahead of its D pin
+# (the APB read data register loads counters from core_clk, for example).
+proc data_clocks {flop} {
+  set clocks {}
+  set nets [list [[$flop findITerm D] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [lsearch -exact $seen [$net getName]] >= 0} continue
+      lappend seen [$net getName]
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+      }
+      if {[llength $drivers] != 1} continue
+      set inst [lindex $drivers 0]
+      if {[regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+        lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $clocks]
+}
+
+proc safe_end {unit clock} {
+  set flop [lindex $unit end]
+  if {[string match *sync_stage1* [$flop getName]]} { return 0 }
+  foreach source [data_clocks $flop] {
+    if {$source ne $clock} { return 0 }
+  }
+  return 1
+}
+
+# Moves the nearest safe unit from the end of the order to the last place.
+proc end_safely {units clock} {
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $units $index]
+    if {[safe_end $unit $clock]} {
+      return [concat [lreplace $units $index $index] [list $unit]]
+    }
+  }
+  error "no flop on $clock can end a chain"
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 
@@ -158,9 +214,9 @@ set lengths {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {int(round($chain * $per_chain))}]
   set last  [expr {int(round(($chain + 1) * $per_chain)) - 1}]
-  lappend lengths [stitch $chain [order_strip [lrange $core_units $first $last]]]
+  lappend lengths [stitch $chain [end_safely [order_strip [lrange $core_units $first $last]] core_clk]]
 }
-lappend lengths [stitch $apb_chain [order_strip [scan_units $flops(apb_clk)]]]
+lappend lengths [stitch $apb_chain [end_safely [order_strip [scan_units $flops(apb_clk)]] apb_clk]]
 
 puts "tpe scan: chain lengths $lengths"
 
