@@ -42,7 +42,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 INPUTS_platform  := $(ROOT)/flow/derive_platform.py \
                     $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-INPUTS_synth     := $(RTL) $(ROOT)/flow/config.mk $(wildcard $(ROOT)/flow/*.sdc)
+INPUTS_synth     := $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth_canonicalize.tcl \
+                    $(wildcard $(ROOT)/flow/*.sdc)
 INPUTS_floorplan := $(ROOT)/flow/floorplan_size.tcl $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/pins.tcl \
                     $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/integration/flow_engine_ports.txt
 INPUTS_place     := $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_connect.tcl

@@ -39,9 +39,10 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS         = -noabc
-export ADDER_MAP_FILE     =
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(TPE_ROOT)/flow/synth_canonicalize.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan replacement and power grid
