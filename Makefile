@@ -6,7 +6,7 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(ROOT)/build
 
-.PHONY: all platform synth floorplan place cts grt route final handoff bumps check-floorplan FORCE
+.PHONY: all platform synth floorplan place cts grt route eco final handoff bumps check-floorplan FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -50,6 +50,7 @@ INPUTS_cts       := $(ROOT)/flow/backend.mk $(ROOT)/flow/cts_prepare.tcl $(ROOT)
                     $(ROOT)/flow/repair.tcl
 INPUTS_grt       := $(ROOT)/flow/backend.mk $(ROOT)/flow/grt_prepare.tcl $(ROOT)/flow/repair.tcl
 INPUTS_route     := $(ROOT)/flow/backend.mk $(ROOT)/flow/route_prepare.tcl
+INPUTS_eco       := $(ROOT)/flow/backend.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_prepare.tcl
 INPUTS_final     := $(ROOT)/flow/backend.mk $(ROOT)/flow/final_report.tcl
 
 # Setup repair after the tree stops after this many iterations, and a bounded
@@ -111,8 +112,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	  PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/route_prepare.tcl
 	touch $@
 
+# The ECO reads the router's 5_3_fillcell.odb and writes 5_route.odb, which
+# the finishing steps load, so a rerun starts again from the router's result.
+# On a shared host, ECO_ROUTE_MEMORY_GB makes its router wait for that much
+# free memory.
+ECO_ROUTE_MEMORY_GB ?=
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  TPE_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB)
+	touch $@
+
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	$(PYTHON_EXE) $(ROOT)/scripts/check_gds_layers.py $(RESULTS)/6_final.gds
 	touch $@

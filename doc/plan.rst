@@ -749,6 +749,32 @@ for wire delay, which does not scale. The limits hold for ``apb_clk`` as
 well. SRAM clock pins are hung early on purpose (finding R12), so their
 arrivals are reported but not limited.
 
+5.2 Routed ECO
+--------------
+
+Hold and clock-pin slew get one scripted ECO on the routed database before
+the finishing steps. The database is extracted once, since ASAP7 has one
+rule set, and the result is read for each corner. The limits of the ECO are
+given below.
+
+.. table:: ECO limits
+
+   =========================  ======  ================================
+   Figure                     Value   Edit
+   =========================  ======  ================================
+   hold slack, SS and FF      3 ps    delay cells at the endpoint
+   register clock-pin slew    55 ps   leaf buffer among the far sinks
+   =========================  ======  ================================
+
+The hold margin covers only the difference between the ECO's extraction and
+sign-off's, which was 2 ps at most on the first route. Hold repair in the
+flow leaves thousands of endpoints between 10 and 15 ps, and a larger margin
+would reroute all of them. The slew limit stays 5 ps under the 60 ps that
+applies at TT, because the ECO takes the worst slew of the loaded corners.
+Only new cells are placed, and only their nets are routed again. Names with
+brackets or a slash are made plain before extraction, because the SPEF
+reader could not match them and left their nets unannotated.
+
 6. Floorplan and power
 ======================
 
