@@ -83,9 +83,14 @@ centroid.
 Figures after the ECO
 ---------------------
 
-When this record was written, the trial that routes the leaf buffers was
-still running, started at 12:29 UTC, so no after-ECO figures, router
-violation count, wall time or peak memory are given here. The three runs
+The fourth trial, started at 12:29 UTC, found no hold endpoint under 3 ps
+and added five BUFx24 leaf buffers (1, 7, 7, 9 and 9 sinks, on leaves of
+``core_clk_regs`` and of context entries 1, 2 and 3). Detailed placement
+moved only those five cells, and 10 nets lost their wires. Its detailed
+route started at about 12:34 UTC with 41 GB of memory available, so the
+memory wait was not needed. When this record was written the route was
+still running, so no after-ECO figures, router violation count, wall time
+or peak memory are given here. The three runs
 before it stopped before any edit was routed. They were on the crash of a
 report helper, on the names that ``insert_buffer`` numbers, and on a 15 ps
 hold margin. That margin listed 3,212 endpoints at 15 ps or less, because the
