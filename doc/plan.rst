@@ -749,6 +749,33 @@ for wire delay, which does not scale. The limits hold for ``apb_clk`` as
 well. SRAM clock pins are hung early on purpose (finding R12), so their
 arrivals are reported but not limited.
 
+The tree builder balances each gated branch on its own but not the branches
+against each other. On the first route's tree, the flops behind one clock
+gate arrived within 6 ps of each other at SS, while the branch means spread
+from 254 ps (parser stage 1 gate) to 336 ps (the function-code allow
+words), as the table below gives, which is the 87 ps of skew that the clock
+tree check reported. The worst path of the parse loop started at a stage 2
+flop and ended at an ungated one, so the early stage 2 branch gave it about
+40 ps. Balancing the branches by delay at the early gates would take that
+away, so the branches are left as built and the skew limit stands as a
+miss. The same spread costs hold buffers where a scan chain, which is
+stitched by location, passes from an early branch to a late one.
+
+.. table:: Arrival by branch, first route, SS
+
+   ===========================================  =====  =========
+   Branch                                       Flops  Mean (ps)
+   ===========================================  =====  =========
+   parser stage 1 gate                          1,703  254
+   parser stage 2 gate                          3,465  277
+   parser record gates (r2, r3)                   265  292
+   context cache, ingress, matcher gates          983  291
+   event ring and parser hold gates             1,152  302
+   timeout register gates                          38  309
+   ungated registers                            2,347  316
+   function-code allow gates                      256  336
+   ===========================================  =====  =========
+
 5.2 Routed ECO
 --------------
 
