@@ -86,21 +86,25 @@ Figures after the ECO
 The fourth trial, started at 12:29 UTC, found no hold endpoint under 3 ps
 and added five BUFx24 leaf buffers (1, 7, 7, 9 and 9 sinks, on leaves of
 ``core_clk_regs`` and of context entries 1, 2 and 3). Detailed placement
-moved only those five cells, and 10 nets lost their wires. Its detailed
-route started at about 12:34 UTC with 41 GB of memory available, so the
-memory wait was not needed. When this record was written the route was
-still running, so no after-ECO figures, router violation count, wall time
-or peak memory are given here. The three runs
-before it stopped before any edit was routed. They were on the crash of a
-report helper, on the names that ``insert_buffer`` numbers, and on a 15 ps
+moved only those five cells, and 10 nets lost their wires. It ended when its
+session did, before any figure was written. A fifth trial with the same
+script reached the same edits and started the detailed route, which then
+worked over the whole die as a full route does: it reached 10% of its first
+pass after 2:25 minutes with no violation, at 17 GB, and 26 GB a few minutes
+later. It was stopped there, because the full route of the frozen RTL had
+started beside it and both would not have fitted in memory. No after-ECO
+figure is therefore known. The three runs before them stopped before any
+edit was routed. They were on the crash of a report helper, on the names
+that ``insert_buffer`` numbers, and on a 15 ps
 hold margin. That margin listed 3,212 endpoints at 15 ps or less, because the
 flow repairs hold to 10 ps, so it was cut to 3 ps.
 
 Open
 ----
 
-* After-ECO timing at SS, TT and FF, clock-pin slew, router violations,
-  wall time and peak memory of the trial are not yet known.
+* After-ECO timing at SS, TT and FF, clock-pin slew, router violations and
+  wall time of the trial are not known. The ECO's detailed route needs about
+  as much memory as a full route (26 GB), so it cannot run beside one.
 * A leaf buffer makes its flops later, which costs hold on the paths into
   them. The hold of those flops after the ECO is not yet checked.
 * The ECO times only func. Shift was not timed in the ECO session.
