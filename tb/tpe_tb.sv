@@ -158,6 +158,8 @@ module tpe_tb;
     bit [8:0]   tid;
     bit         tuser;
     int         gap;
+    int         clear_flow;
+    int         owner;
   } beat_t;
 
   beat_t   beat_q[$];
@@ -192,6 +194,8 @@ module tpe_tb;
   longint  events_total = 0;
   longint  tready_low_cycles = 0;
   bit [28:0] timeout_keys[$];
+  int        driven_clear [$];
+  int        driven_owner [$];
 
   always @(posedge core_clk) begin : core_side
     longint     units;
@@ -240,11 +244,18 @@ module tpe_tb;
     if (in_tvalid && in_tready) begin
       if (!core_rst_n)
         fail("beat accepted at an edge with core_rst_n low");
+
+      // A flow clear marked on a beat takes effect in the model just
+      // before that beat, the first one held by the clear.
+      if (driven_clear.size() > 0 && driven_clear[0] >= 0)
+        sb.flow_clear(driven_clear[0], cycle, units);
       model.beat(in_tdata, in_tkeep, in_tlast, in_tid, in_tuser, cycle, units);
       sb.collect();
       beats_total++;
       last_accept_cycle = cycle;
-      flow_beats_queued[in_tid]--;
+      flow_beats_queued[(driven_owner.size() > 0) ? driven_owner[0] : int'(in_tid)]--;
+      driven_clear.delete();
+      driven_owner.delete();
       if (walk_measure) begin
         walk_measure = 1'b0;
         walk_watch   = 1'b0;
@@ -283,6 +294,8 @@ module tpe_tb;
       end
       else begin
         next = beat_q.pop_front();
+        driven_clear = '{next.clear_flow};
+        driven_owner = '{next.owner};
         in_tvalid <= 1'b1;
         in_tdata  <= next.data;
         in_tkeep  <= next.keep;
@@ -353,6 +366,8 @@ module tpe_tb;
       b.tid   = flow[8:0];
       b.tuser = dir;
       b.gap   = (gap >= 0) ? ((i == 0) ? gap : 0) : random_gap();
+      b.clear_flow = -1;
+      b.owner      = flow;
       beat_q.push_back(b);
     end
     flow_beats_queued[flow] += beats;
@@ -2805,6 +2820,34 @@ module tpe_tb;
     wait_clear_done();
     for (int t = 1; t <= 24; t++)
       modbus_response(flow, 16'(t), 8'h10);
+    wait_idle(50);
+
+    // A segment held by a clear right behind a long segment of its flow,
+    // while the clear still waits for that one. Its later beats carry
+    // another in_tid, which ingress must ignore and still hold them.
+    flow = 154;
+    message.delete();
+    for (int t = 1; t <= 12; t++)
+      append(message, modbus_message(16'(t), 8'h10, 250));
+    send(flow, 1'b0, message);
+    while (flow_beats_queued[flow] > 150)
+      @(posedge core_clk);
+    reg_write(REG_FLOW_CLEAR, flow);
+    if (flow_beats_queued[flow] == 0)
+      fail("bench: the long segment ended before the clear was written");
+    other.delete();
+    for (int t = 1; t <= 4; t++)
+      append(other, modbus_message(16'h0200 + 16'(t), 8'h03, 20));
+    k = beat_q.size();
+    send(flow, 1'b0, other);
+    beat_q[k].clear_flow = flow;
+    for (int i = k + 1; i < beat_q.size(); i++)
+      beat_q[i].tid = 9'(flow + 1);
+    wait_clear_done();
+    for (int t = 1; t <= 12; t++)
+      modbus_response(flow, 16'(t), 8'h10);
+    for (int t = 1; t <= 4; t++)
+      modbus_response(flow, 16'h0200 + 16'(t), 8'h03);
     checkpoint("hazards directed");
 
     // Random Modbus traffic, short segments, empty and dirty last beats
