@@ -898,10 +898,12 @@ The runs are listed below.
                     keys of one bucket pair fill both buckets and the stash,
                     a 17th is refused, and the 16 are duplicated, answered
                     and timed out, with the stash marked during a stall.
-                    Last, ten such keys are inserted during a flow clear and
+                    Then ten such keys are inserted during a flow clear and
                     two slots of one sub-table are freed, so that both stash
                     entries must move there ahead of a flood of lookups.
-                    Their timeouts must then follow word and macro order
+                    Their timeouts must then follow word and macro order.
+                    Last, two keys 128 words apart time out beside two
+                    stash entries at least 640 cycles apart
    aging            timeouts of both protocols, the 20-bit wrap, an event
                     stall past the wrap, responses racing the sweep, and
                     young entries kept over full sweeps on both sides of
@@ -914,10 +916,12 @@ The runs are listed below.
    hazards          every Modbus header split, one flow back to back, both
                     directions mid-header, mixed 1- and 2-beat segments on
                     one context macro, two headers in a beat, flow clear
-                    (also with its records held behind an event stall, with
-                    its segment held in ingress, during a long segment, and
-                    beside a message queue kept full, within 10,000
-                    cycles), duplicates, exceptions and random Modbus
+                    (also with its records held behind an event stall on
+                    the lanes or in the queue alone, with its segment held
+                    in ingress, during a long segment, with a held segment
+                    whose later beats carry another ``in_tid``, and beside a
+                    message queue kept full, within 10,000 cycles),
+                    duplicates, exceptions and random Modbus
                     traffic
    registers        register map, field widths, error responses, allow lists
                     (also on responses), Modbus parse errors at each byte 0
@@ -942,11 +946,45 @@ and caught 27 of 30 mutants and 17 of 20 in control logic. With the fix and
 every run passing, the sign-off coverage check passed with the same line and
 branch figures (run 2026-12-23 RTL freeze), and the sign-off mutants check
 on the frozen RTL with the second round of tests caught 27 of 30 mutants and
-17 of 20 in control logic. The survivors still need better tests: the
-matcher's insert-or-check term of ``not_allowed`` (11), bit 17 of a counter
-(14), the queue's clear mark (16), one node of a slot expiry compare (103),
-the reset of the sweep's idle turn (106) and the first-beat select of the
-ingress hold (110).
+17 of 20 in control logic. The six survivors of that run are treated as
+follows. The mutated netlist of the sign-off check keeps the names of the
+registers, which locate each survivor more closely than its listed text.
+Each catch below was seen on a hand-mutated copy of the RTL with seed 1,
+with all twelve runs passing on the RTL itself. The sign-off mutants check
+has not yet been run with these tests.
+
+* The first-beat select of the ingress hold (110) is caught by the
+  ``hazards`` step whose held segment carries another ``in_tid`` on its later
+  beats. With the select stuck, the later beat in the skid register loses
+  the hold mark and counts as a queued beat of the flow, so the clear never
+  ends.
+* The insert-or-check term of ``not_allowed`` in the matcher (11) changes no
+  output. The term reaches the record only through the NOT_ALLOWED kind and
+  through the ``not_allowed`` bit, which is masked to DUPLICATE, TABLE_FULL
+  and NOT_ALLOWED, and lookups and age operations never give those kinds. A
+  Yosys equivalence run of the matcher alone (``equiv_simple`` and
+  ``equiv_induct``) proved every output and register of the mutated copy
+  equal to the original. Only the mutated wire itself stayed unproven.
+* The clear mark of the message queue (16) loses its queue entries and
+  keeps only the lane term. The earlier ``hazards`` step held five records,
+  so that one always waited on the lane. The new step holds two, which both
+  wait in the queue behind an event stall, and the clear must stay busy.
+* The counter bit (14) is bit 17 of ``UNMATCHED``. That counter takes at
+  most one event every second cycle, so reaching 2^17 needs more than
+  262,000 cycles. A run of 131,072 full-rate beats alone took 37 s of the
+  unoptimized bench, against 40 s for all runs together, so no such run was
+  added and the mutant stays a survivor.
+* The compare node (103) is the root of the DNP3 limit compare of macro 7.
+  An entry reaches macro 7 only as the eighth key of a full bucket pair, so
+  no DNP3 entry had been placed there. A step that put a young DNP3 key there
+  beside seven Modbus keys passed on a hand-mutated copy as well, for a
+  reason not yet found, and was left out. The mutant stays a survivor.
+* The reset of the idle turn (106) holds the turn with the sweep, which
+  then takes every idle slot in which it is ready while a stash entry is
+  held. The ``fill`` run now times two keys 128 words apart in sub-table 0
+  beside two stash entries. An age operation then takes three slots, so
+  they must time out at least 640 cycles apart (768 expected, 512 with the
+  turn held).
 
 7.2 Findings and runs
 ---------------------

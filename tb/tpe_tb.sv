@@ -194,6 +194,7 @@ module tpe_tb;
   longint  events_total = 0;
   longint  tready_low_cycles = 0;
   bit [28:0] timeout_keys[$];
+  longint    timeout_cycles[$];
   int        driven_clear [$];
   int        driven_owner [$];
 
@@ -276,8 +277,10 @@ module tpe_tb;
     if (ev_tvalid && ev_tready) begin
       sb.observe(tpe_event_t'(ev_tdata), ev_present, units);
       seen = tpe_event_t'(ev_tdata);
-      if (seen.kind == EV_TIMEOUT)
+      if (seen.kind == EV_TIMEOUT) begin
         timeout_keys.push_back({seen.flow, seen.id});
+        timeout_cycles.push_back(cycle);
+      end
       last_event_cycle = cycle;
       events_total++;
     end
@@ -1989,7 +1992,67 @@ module tpe_tb;
     checkpoint("bucket pair marked");
 
     bucket_pair_arming(keys);
+    idle_turn_share(keys);
     model.bucket_rule = 1'b0;
+  endtask
+
+  // With a stash entry held and no messages, the sweep and idle relocation
+  // take the slots in turn, and the sweep waits for each result, so an age
+  // operation takes three slots. Two keys 128 words apart in sub-table 0
+  // time out 768 cycles apart, and 512 if the sweep took every slot it
+  // could.
+  task automatic idle_turn_share(bit [28:0] keys[$]);
+    bit [28:0] probes[$];
+    bit [15:0] words;
+    bit [15:0] pair_words;
+    bit [7:0]  first_word;
+    bit [28:0] key;
+    longint    seen[2];
+    longint    spacing;
+    int        baseline;
+
+    pair_words = bucket_words(keys[0]);
+    for (int t = 1; t < 65536 && probes.size() < 2; t++) begin
+      key   = {9'd300, 4'h0, 16'(t)};
+      words = bucket_words(key);
+      if (words[7:0] == pair_words[7:0] || words[7:0] + 8'd128 == pair_words[7:0])
+        continue;
+      if (probes.size() == 0) begin
+        probes.push_back(key);
+        first_word = words[7:0];
+      end
+      else if (words[7:0] == first_word + 8'd128)
+        probes.push_back(key);
+    end
+    if (probes.size() != 2)
+      fail("bench: no probe keys 128 words apart");
+
+    reg_write(REG_TIMEOUT_MODBUS, 4000);
+    baseline = sb.kinds[EV_TIMEOUT];
+    timeout_keys.delete();
+    timeout_cycles.delete();
+    foreach (probes[i])
+      modbus_request(probes[i][28:20], probes[i][15:0], 8'h03);
+    wait_cycles(3000);
+    for (int i = 0; i < 10; i++)
+      modbus_request(keys[i][28:20], keys[i][15:0], 8'h03);
+    wait_kind(EV_TIMEOUT, baseline + 2, 6000, "timeouts of two probe keys");
+
+    seen = '{-1, -1};
+    foreach (timeout_keys[i])
+      foreach (probes[j])
+        if (timeout_keys[i] == probes[j])
+          seen[j] = timeout_cycles[i];
+    spacing = (seen[0] > seen[1]) ? seen[0] - seen[1] : seen[1] - seen[0];
+    $display("fill: probe keys 128 words apart timed out %0d cycles apart", spacing);
+    if (seen[0] < 0 || seen[1] < 0)
+      fail("the probe keys did not time out before the keys of one bucket pair");
+    else if (spacing < 640)
+      fail($sformatf("age sweep took more than its turn of idle slots beside relocation (%0d cycles for 128 words)", spacing));
+
+    wait_kind(EV_TIMEOUT, baseline + 12, 20000, "timeouts of ten keys of one bucket pair");
+    reg_write(REG_TIMEOUT_MODBUS, TIMEOUT_DEFAULT);
+    checkpoint("idle turn share");
   endtask
 
   // Ten keys of one bucket pair are inserted while a flow clear of another
@@ -2746,6 +2809,32 @@ module tpe_tb;
     sink_mode = SINK_READY;
     wait_clear_done();
     for (int t = 1; t <= 5; t++)
+      modbus_response(flow, 16'(t), 8'h03);
+    wait_idle(50);
+
+    // The same with two records, which both wait in the message queue and
+    // leave the lanes empty
+    flow = 156;
+    sink_mode = SINK_STALL;
+    for (int t = 0; t < 8; t++)
+      modbus_response(157, 16'(t), 8'h03);
+    wait_cycles(100);
+    message.delete();
+    for (int t = 1; t <= 2; t++)
+      append(message, modbus_message(16'(t), 8'h03, 6));
+    send(flow, 1'b0, message);
+    wait_cycles(100);
+    if (flow_beats_queued[flow] != 0)
+      fail("bench: the segment with queued records was not accepted");
+    reg_write(REG_FLOW_CLEAR, flow);
+    sb.flow_clear(flow, cycle, now_units());
+    wait_cycles(3000);
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail("flow clear ended while records of the flow waited in the message queue");
+    sink_mode = SINK_READY;
+    wait_clear_done();
+    for (int t = 1; t <= 2; t++)
       modbus_response(flow, 16'(t), 8'h03);
     wait_idle(50);
 
