@@ -158,6 +158,8 @@ module tpe_tb;
     bit [8:0]   tid;
     bit         tuser;
     int         gap;
+    int         clear_flow;
+    int         owner;
   } beat_t;
 
   beat_t   beat_q[$];
@@ -192,6 +194,9 @@ module tpe_tb;
   longint  events_total = 0;
   longint  tready_low_cycles = 0;
   bit [28:0] timeout_keys[$];
+  longint    timeout_cycles[$];
+  int        driven_clear [$];
+  int        driven_owner [$];
 
   always @(posedge core_clk) begin : core_side
     longint     units;
@@ -240,11 +245,18 @@ module tpe_tb;
     if (in_tvalid && in_tready) begin
       if (!core_rst_n)
         fail("beat accepted at an edge with core_rst_n low");
+
+      // A flow clear marked on a beat takes effect in the model just
+      // before that beat, the first one held by the clear.
+      if (driven_clear.size() > 0 && driven_clear[0] >= 0)
+        sb.flow_clear(driven_clear[0], cycle, units);
       model.beat(in_tdata, in_tkeep, in_tlast, in_tid, in_tuser, cycle, units);
       sb.collect();
       beats_total++;
       last_accept_cycle = cycle;
-      flow_beats_queued[in_tid]--;
+      flow_beats_queued[(driven_owner.size() > 0) ? driven_owner[0] : int'(in_tid)]--;
+      driven_clear.delete();
+      driven_owner.delete();
       if (walk_measure) begin
         walk_measure = 1'b0;
         walk_watch   = 1'b0;
@@ -265,8 +277,10 @@ module tpe_tb;
     if (ev_tvalid && ev_tready) begin
       sb.observe(tpe_event_t'(ev_tdata), ev_present, units);
       seen = tpe_event_t'(ev_tdata);
-      if (seen.kind == EV_TIMEOUT)
+      if (seen.kind == EV_TIMEOUT) begin
         timeout_keys.push_back({seen.flow, seen.id});
+        timeout_cycles.push_back(cycle);
+      end
       last_event_cycle = cycle;
       events_total++;
     end
@@ -283,6 +297,8 @@ module tpe_tb;
       end
       else begin
         next = beat_q.pop_front();
+        driven_clear = '{next.clear_flow};
+        driven_owner = '{next.owner};
         in_tvalid <= 1'b1;
         in_tdata  <= next.data;
         in_tkeep  <= next.keep;
@@ -353,6 +369,8 @@ module tpe_tb;
       b.tid   = flow[8:0];
       b.tuser = dir;
       b.gap   = (gap >= 0) ? ((i == 0) ? gap : 0) : random_gap();
+      b.clear_flow = -1;
+      b.owner      = flow;
       beat_q.push_back(b);
     end
     flow_beats_queued[flow] += beats;
@@ -1974,7 +1992,67 @@ module tpe_tb;
     checkpoint("bucket pair marked");
 
     bucket_pair_arming(keys);
+    idle_turn_share(keys);
     model.bucket_rule = 1'b0;
+  endtask
+
+  // With a stash entry held and no messages, the sweep and idle relocation
+  // take the slots in turn, and the sweep waits for each result, so an age
+  // operation takes three slots. Two keys 128 words apart in sub-table 0
+  // time out 768 cycles apart, and 512 if the sweep took every slot it
+  // could.
+  task automatic idle_turn_share(bit [28:0] keys[$]);
+    bit [28:0] probes[$];
+    bit [15:0] words;
+    bit [15:0] pair_words;
+    bit [7:0]  first_word;
+    bit [28:0] key;
+    longint    seen[2];
+    longint    spacing;
+    int        baseline;
+
+    pair_words = bucket_words(keys[0]);
+    for (int t = 1; t < 65536 && probes.size() < 2; t++) begin
+      key   = {9'd300, 4'h0, 16'(t)};
+      words = bucket_words(key);
+      if (words[7:0] == pair_words[7:0] || words[7:0] + 8'd128 == pair_words[7:0])
+        continue;
+      if (probes.size() == 0) begin
+        probes.push_back(key);
+        first_word = words[7:0];
+      end
+      else if (words[7:0] == first_word + 8'd128)
+        probes.push_back(key);
+    end
+    if (probes.size() != 2)
+      fail("bench: no probe keys 128 words apart");
+
+    reg_write(REG_TIMEOUT_MODBUS, 4000);
+    baseline = sb.kinds[EV_TIMEOUT];
+    timeout_keys.delete();
+    timeout_cycles.delete();
+    foreach (probes[i])
+      modbus_request(probes[i][28:20], probes[i][15:0], 8'h03);
+    wait_cycles(3000);
+    for (int i = 0; i < 10; i++)
+      modbus_request(keys[i][28:20], keys[i][15:0], 8'h03);
+    wait_kind(EV_TIMEOUT, baseline + 2, 6000, "timeouts of two probe keys");
+
+    seen = '{-1, -1};
+    foreach (timeout_keys[i])
+      foreach (probes[j])
+        if (timeout_keys[i] == probes[j])
+          seen[j] = timeout_cycles[i];
+    spacing = (seen[0] > seen[1]) ? seen[0] - seen[1] : seen[1] - seen[0];
+    $display("fill: probe keys 128 words apart timed out %0d cycles apart", spacing);
+    if (seen[0] < 0 || seen[1] < 0)
+      fail("the probe keys did not time out before the keys of one bucket pair");
+    else if (spacing < 640)
+      fail($sformatf("age sweep took more than its turn of idle slots beside relocation (%0d cycles for 128 words)", spacing));
+
+    wait_kind(EV_TIMEOUT, baseline + 12, 20000, "timeouts of ten keys of one bucket pair");
+    reg_write(REG_TIMEOUT_MODBUS, TIMEOUT_DEFAULT);
+    checkpoint("idle turn share");
   endtask
 
   // Ten keys of one bucket pair are inserted while a flow clear of another
@@ -2734,6 +2812,32 @@ module tpe_tb;
       modbus_response(flow, 16'(t), 8'h03);
     wait_idle(50);
 
+    // The same with two records, which both wait in the message queue and
+    // leave the lanes empty
+    flow = 156;
+    sink_mode = SINK_STALL;
+    for (int t = 0; t < 8; t++)
+      modbus_response(157, 16'(t), 8'h03);
+    wait_cycles(100);
+    message.delete();
+    for (int t = 1; t <= 2; t++)
+      append(message, modbus_message(16'(t), 8'h03, 6));
+    send(flow, 1'b0, message);
+    wait_cycles(100);
+    if (flow_beats_queued[flow] != 0)
+      fail("bench: the segment with queued records was not accepted");
+    reg_write(REG_FLOW_CLEAR, flow);
+    sb.flow_clear(flow, cycle, now_units());
+    wait_cycles(3000);
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail("flow clear ended while records of the flow waited in the message queue");
+    sink_mode = SINK_READY;
+    wait_clear_done();
+    for (int t = 1; t <= 2; t++)
+      modbus_response(flow, 16'(t), 8'h03);
+    wait_idle(50);
+
     // A clear that waits for a segment held in ingress behind an event
     // stall, then for the context port, which reads of the same macro win
     flow = 138;
@@ -2805,6 +2909,34 @@ module tpe_tb;
     wait_clear_done();
     for (int t = 1; t <= 24; t++)
       modbus_response(flow, 16'(t), 8'h10);
+    wait_idle(50);
+
+    // A segment held by a clear right behind a long segment of its flow,
+    // while the clear still waits for that one. Its later beats carry
+    // another in_tid, which ingress must ignore and still hold them.
+    flow = 154;
+    message.delete();
+    for (int t = 1; t <= 12; t++)
+      append(message, modbus_message(16'(t), 8'h10, 250));
+    send(flow, 1'b0, message);
+    while (flow_beats_queued[flow] > 150)
+      @(posedge core_clk);
+    reg_write(REG_FLOW_CLEAR, flow);
+    if (flow_beats_queued[flow] == 0)
+      fail("bench: the long segment ended before the clear was written");
+    other.delete();
+    for (int t = 1; t <= 4; t++)
+      append(other, modbus_message(16'h0200 + 16'(t), 8'h03, 20));
+    k = beat_q.size();
+    send(flow, 1'b0, other);
+    beat_q[k].clear_flow = flow;
+    for (int i = k + 1; i < beat_q.size(); i++)
+      beat_q[i].tid = 9'(flow + 1);
+    wait_clear_done();
+    for (int t = 1; t <= 12; t++)
+      modbus_response(flow, 16'(t), 8'h10);
+    for (int t = 1; t <= 4; t++)
+      modbus_response(flow, 16'h0200 + 16'(t), 8'h03);
     checkpoint("hazards directed");
 
     // Random Modbus traffic, short segments, empty and dirty last beats
