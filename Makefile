@@ -117,11 +117,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 # the finishing steps load, so a rerun starts again from the router's result.
 # On a shared host, ECO_ROUTE_MEMORY_GB makes its router wait for that much
 # free memory.
+# ECO_EDITS=1 adds the hold and clock-slew edits and their incremental route,
+# which is not yet clean; without it the stage only makes names plain.
 ECO_ROUTE_MEMORY_GB ?=
+ECO_EDITS ?= 0
+SETTINGS_eco := $(ECO_EDITS)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  TPE_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB)
+	  TPE_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) TPE_ECO_EDITS=$(ECO_EDITS)
 	touch $@
 
 final: $(STAMPS)/final.done

@@ -49,6 +49,16 @@ foreach net [$block getNets] {
 }
 puts "tpe eco: $renamed names made plain"
 
+# The edits need an incremental detailed route, which on the frozen RTL's
+# routed database reported 3,071,645 violations in its first pass over the
+# whole die and was stopped. Until that is understood, the stage makes the
+# names plain and leaves the router's wires as they are.
+if {![info exists ::env(TPE_ECO_EDITS)] || $::env(TPE_ECO_EDITS) ne "1"} {
+  write_db $results/5_route.odb
+  puts "tpe eco: names only, no edits"
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
