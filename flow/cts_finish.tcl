@@ -67,7 +67,7 @@ foreach entry $::tpe_sram_clocks {
   }
   set feed_net [[$upper_buffer findITerm A] getNet]
 
-  set name [string map {\\ "" [ _ ] _ . _} $inst_name]
+  set name [string map {\\ "" [ _ ] _ . _ / _} $inst_name]
   set sram_buffer [odb::dbInst_create $block [$upper_buffer getMaster] clkbuf_sram_$name]
   $sram_buffer setLocation $pin_x $pin_y
   $sram_buffer setPlacementStatus PLACED

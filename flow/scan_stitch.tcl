@@ -225,15 +225,18 @@ puts "tpe scan: chain lengths $lengths"
 # ----------------------------------------------------------------------------
 
 # The flow buffered the ports before the chains existed, so the scan ports get
-# their buffers here, placed at the pin and legalized later.
+# their buffers here, placed at the pin and legalized later. Their names carry
+# no brackets, since a bracketed instance name written to SPEF matches nothing
+# when it is read back, and the net would be timed as an ideal wire.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 for {set chain 0} {$chain < 16} {incr chain} {
   foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     set bterm [$block findBTerm $port]
     set outer [$bterm getNet]
-    set inner [odb::dbNet_create $block "${port}_buffered"]
-    set buffer [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+    set plain [string map {[ _ ] ""} $port]
+    set inner [odb::dbNet_create $block "${plain}_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "${plain}_buffer"]
     if {[$bterm getIoType] eq "INPUT"} {
       foreach iterm [$outer getITerms] { $iterm connect $inner }
       [$buffer findITerm A] connect $outer
