@@ -33,10 +33,20 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-23  RTL freeze (6f30b54)             detailed     -179      -45.3      --      --        --     8,982 um2 at
                                                 placement                                                  start, 53.7%
                                                                                                            placed
+   2026-12-23  route of the frozen RTL,         detailed     -138      -25.3      --      --        --     17,679 um2
+               arrays mapped (972f465)          placement                                                  placed, 54%
+   2026-12-23  route of the frozen RTL          clock tree   -45       -2.2       -31.9   --        --     --
+                                                                                  ps
+   2026-12-23  route of the frozen RTL          global       -96       -14.4      +10.0   0         --     18,833 um2,
+                                                route                             ps                       57%
+   2026-12-23  route of the frozen RTL          final,       -108      -8.0       -2.7    --        0      10,277 um2,
+                                                sign-off                          ps                       71,697 cells
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
-Records: ``2026-12-22-first-synthesis.rst``, ``2026-12-22-trial-place.rst``,
-``2026-12-23-trial-route.rst``, ``2026-12-23-retimed-place.rst``,
-``2026-12-23-first-route.rst``, ``2026-12-23-rtl-freeze.rst``. The figures
+Records, oldest first: "First synthesis and the LANES choice", "Trial
+placement of the full netlist", "Trial route of the full netlist",
+"Placement after the first retiming", "First route of the retimed netlist",
+"RTL freeze", "RTL comparison and register array names", "ECO trial on the
+first route" and "Route of the frozen RTL". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -9,40 +9,38 @@ pairing, exception, mismatch, duplicate, forbidden function, timeout or
 protocol error. It is one flat hardened block on ASAP7 with a seven-metal
 stack (M1 to M7), at 900 MHz, with ten SRAM macros and an APB control port.
 
-![First routed database: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark, pins red](runs/img/2026-12-23-first-route.png)
+![Frozen RTL after global route: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-23-frozen-grt.png)
 
-The design is **not signed off**. The RTL is frozen (runs/2026-12-23-rtl-freeze.rst).
-A first routed database, GDS and hand-off views exist for the RTL before the
-freeze, and the full sign-off run was made on them; its misses are listed in
+The design is **not signed off**. The RTL is frozen (run record "RTL
+freeze"). The frozen RTL has been routed with no router violation and taken
+to the GDS, the hand-off views and a whole sign-off run by `make signoff`
+(run record "Route of the frozen RTL"). What that run left open is listed in
 `signoff/pending` and below.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run that made it. "Routed" is the first route (RTL of commit
-`10e9791`, runs/2026-12-23-first-route.rst); "frozen" is the placement of the
-frozen RTL (commit `6f30b54`, runs/2026-12-23-rtl-freeze.rst).
+The table gives each target of the specification against the latest
+measured figure. "Routed" is the route of the frozen RTL; its sign-off run
+made the figures marked sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | routed WNS -149 ps, TNS -31.4 ns (sign-off, func SS); frozen placed -179 ps | first route, RTL freeze |
-| Placed slack goal | WNS no worse than -55 ps | -179 ps: **missed** (parse loop only) | RTL freeze |
-| Hold at every corner | >= 0 | -46 ps on 2 endpoints (`scan_in[14]` port path), others met | first route, sign-off |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS -108.5 ps, 345 endpoints, TNS -8.0 ns (sign-off, func SS), all in the parser | route of the frozen RTL |
+| Placed slack goal | WNS no worse than -55 ps | -138.5 ps: **missed** (parser only) | route of the frozen RTL |
+| Hold at every corner | >= 0 | -2.7 ps at FF on 2 endpoints (`in_tid[6]` to the ingress tail register), others met | sign-off, route of the frozen RTL |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | bench `workload` |
 | Table throughput | >= 450 operations per 1,000 cycles | 468 | bench `workload` |
 | Header to event latency | <= 9 cycles | 9 | bench `latency` |
-| Bench | all runs pass | 12 of 12 | sign-off bench |
-| Coverage | 90% lines and branches | 99.91% lines, 99.36% branches | RTL freeze |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (frozen RTL, sign-off mutants check) | plan section 7.1 |
-| Size | about 49,000 instances | 60,042 synthesized (frozen); 78,984 routed | RTL freeze, first route |
-| SLVT share | <= 28% of instances | 10.6% (trial placement) | runs/2026-12-22-trial-place.rst |
-| Start utilization | 53% | 52.9% (placed 53.7%) | RTL freeze |
+| Bench | all runs pass | 16 of 16 items pass | sign-off bench |
+| Coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; survivors 11, 14 and 103 (plan section 7.1) | sign-off mutants |
+| Size | about 49,000 instances | 60,352 synthesized; 71,697 routed | route of the frozen RTL |
+| Start utilization | 53% | 52.9% (placed 54%, 57% after global route) | RTL freeze, route of the frozen RTL |
 | Outline | 1.6:1, long edge south | core 229.23 x 143.37 um, die 233.55 x 147.69 um | RTL freeze |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | not solved: the first route's power check had no workload activity (R21 at that commit) | first route |
-| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | first route |
-| Router DRC | 0 | 4 M4 spacing violations at the table rows (floorplan fixed, not yet routed) | first route |
-| Sign-off | SIGNOFF PASS | not passed: lock, design, placement, size, structure, grid, crossings, electrical, corners, drc, lvs, macros, exceptions and constrained pass; slack, parasitics, clocks, routing and rtl fail (signoff/pending); sdc and equiv failed and are mended since (equiv passes on a rerun, the SDC fix is not yet rerun on the routed netlist); power, ir, levels, goals and record had not ended | first route |
-| Gate-level simulation | bench passes on both netlists | 11 of 12 runs from 3 random starts and all ones; `workload` failed on R21, as in RTL at that commit | first route |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | VDD within limit; VSS 3.59%: **missed** | sign-off |
+| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | route of the frozen RTL |
+| Router DRC | 0 | 0 after nine passes | route of the frozen RTL |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, power, parasitics, clocks and goals fail only on stale pending rows (removed since); electrical (scan_en slew), slack, ir and rtl are open | route of the frozen RTL |
 
 ## Use
 
@@ -56,15 +54,17 @@ its bad case, `signoff run --early` on the placed database, the floorplan and
 scan check and the supply check, and ends with `ci: N passed, N failed`. The
 function checks take most of an hour, well over the 20 minutes aimed at.
 
-Stage targets: `make platform synth floorplan place cts grt route final
+Stage targets: `make platform synth floorplan place cts grt route eco final
 handoff`. Each stage saves its database under `build/tpe/results/asap7/tpe/base/`
 and is redone only when the content of its inputs changes. `build/` may be a
 link to a cache folder. `make signoff` rebuilds everything, writes the
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and runs the
 sign-off command and the own checks (scan shift, four-state reset, clock
-tree, floorplan on the final database, SLVT share, GDS layers). The first
-route used `SETUP_REPAIR_ITERATIONS=20`, which bounds setup repair after the
-tree and leaves it out at global route.
+tree, floorplan on the final database, SLVT share, GDS layers). The routed
+runs used `SETUP_REPAIR_ITERATIONS=20`, which bounds setup repair after the
+tree and leaves it out at global route. The `eco` stage makes instance and
+net names plain for the SPEF reader; its hold and clock-slew edits are kept
+behind `ECO_EDITS=1`, because their incremental route is not yet clean.
 
 ## Tools
 
@@ -92,16 +92,21 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The parse loop (stage E3 of the parser) misses the clock: -149 ps routed,
-  -179 ps at placement of the frozen RTL. Every other unit meets timing.
-- Two hold misses of -46 ps on the `scan_in[14]` port path, 64 nets without
-  full parasitics, clock slew of 100 ps (limit 60) at 19 pins of the context
-  cache, and four router violations at the table rows. No ECO stage has been
-  run yet.
-- The routed database predates the freeze (parser loop second round, finding
-  R21, table row gap and the SDC fix are not routed yet).
+- The parser misses the clock: -108.5 ps routed (345 endpoints), -138.5 ps
+  at placement. Every other unit meets timing.
+- Hold misses of -2.7 ps at FF on two ingress endpoints, and the slew of
+  `scan_en` at ten parser scan-enable pins (329 ps against 320 ps). The
+  ECO's edits that would mend them are not usable yet (see above).
+- Static drop on VSS is 3.59% against 3%, near the north-east table macros.
+- The rtl check still reads 8,080 registers as different from the RTL, with
+  2,416 RTL registers unpaired after the array mapping; cause not found.
+- Clock skew between gated branches: 74 ps at SS and 45 ps at FF against
+  the plan's 60 and 40 ps (own check; plan section 5.1).
 - Cell count is 23% over the planned 49,000, mostly in the parser. The
   locked limits give a planned size of 98,000 cells, twice the
   specification's 49,000 (listed in `signoff/pending`).
 - The derived platform keeps V9 and Pad above M7; the router needs a
   declared default via on V9 (flow/route_prepare.tcl), which is never placed.
+- The scan port and SRAM clock buffers are named plainly at their source
+  now (after the routed run, which got the same names from the ECO stage),
+  so the next run starts again from placement.
