@@ -51,7 +51,7 @@ INPUTS_cts       := $(ROOT)/flow/backend.mk $(ROOT)/flow/cts_prepare.tcl $(ROOT)
                     $(ROOT)/flow/repair.tcl
 INPUTS_grt       := $(ROOT)/flow/backend.mk $(ROOT)/flow/grt_prepare.tcl $(ROOT)/flow/repair.tcl
 INPUTS_route     := $(ROOT)/flow/backend.mk $(ROOT)/flow/route_prepare.tcl
-INPUTS_eco       := $(ROOT)/flow/backend.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_prepare.tcl
+INPUTS_eco       := $(ROOT)/flow/backend.mk $(ROOT)/flow/eco.tcl
 INPUTS_final     := $(ROOT)/flow/backend.mk $(ROOT)/flow/final_report.tcl
 
 # Setup repair after the tree stops after this many iterations, and a bounded
@@ -115,17 +115,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 
 # The ECO reads the router's 5_3_fillcell.odb and writes 5_route.odb, which
 # the finishing steps load, so a rerun starts again from the router's result.
-# On a shared host, ECO_ROUTE_MEMORY_GB makes its router wait for that much
-# free memory.
-# ECO_EDITS=1 adds the hold and clock-slew edits and their incremental route,
-# which is not yet clean; without it the stage only makes names plain.
-ECO_ROUTE_MEMORY_GB ?=
-ECO_EDITS ?= 0
-SETTINGS_eco := $(ECO_EDITS)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  TPE_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) TPE_ECO_EDITS=$(ECO_EDITS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 final: $(STAMPS)/final.done

@@ -779,28 +779,36 @@ stitched by location, passes from an early branch to a late one.
 5.2 Routed ECO
 --------------
 
-Hold and clock-pin slew get one scripted ECO on the routed database before
-the finishing steps. The database is extracted once, since ASAP7 has one
-rule set, and the result is read for each corner. The limits of the ECO are
-given below.
+Setup, hold and slew get one scripted ECO on the routed database before the
+finishing steps. It changes only the threshold-voltage flavour of cells. The
+RVT, LVT and SLVT layouts of a cell differ in their implant layers alone, so
+a swap keeps every wire and needs no routing. The database is extracted once,
+since ASAP7 has one rule set, and the result is read for each corner.
 
-.. table:: ECO limits
+.. table:: ECO moves
 
-   =========================  ======  ================================
-   Figure                     Value   Edit
-   =========================  ======  ================================
-   hold slack, SS and FF      3 ps    delay cells at the endpoint
-   register clock-pin slew    55 ps   leaf buffer among the far sinks
-   =========================  ======  ================================
+   ==========================  =================================  ===========================
+   Miss                        Move                               Bound
+   ==========================  =================================  ===========================
+   setup slack < 0 at SS       data-path cells to SLVT            8 passes
+   hold slack < 3 ps           path cells one flavour slower      5 ps setup slack kept
+   slew over the cell limit    net driver to SLVT                 one swap a driver
+   ==========================  =================================  ===========================
 
-The hold margin covers only the difference between the ECO's extraction and
-sign-off's, which was 2 ps at most on the first route. Hold repair in the
-flow leaves thousands of endpoints between 10 and 15 ps, and a larger margin
-would reroute all of them. The slew limit stays 5 ps under the 60 ps that
-applies at TT, because the ECO takes the worst slew of the loaded corners.
-Only new cells are placed, and only their nets are routed again. Names with
-brackets or a slash are made plain before extraction, because the SPEF
-reader could not match them and left their nets unannotated.
+Clock buffers and clock gates keep their flavour, because a swap there
+would move a whole branch. The hold margin covers only the difference
+between the ECO's extraction and sign-off's, which was 2 ps at most on the
+first route. A hold swap is undone if it gains no hold or leaves the cell
+with less setup slack than 5 ps and less than before. A trial of the moves on
+the database of the run "Route of the frozen RTL", timed with that run's
+final extraction, took setup from -108.5 ps to -22.8 ps with about 1,400
+cells to SLVT and mended both hold misses, but left 10 of the 12 slew
+misses. Cells cannot be resized or added here. Inserting buffers needs an
+incremental detailed route, and the router, started on a routed database in
+a new session, routed every net again over the old wires (3.07 million
+violations), so buffers are left to the flow ahead of routing.
+Names with brackets or a slash are made plain before extraction, because the
+SPEF reader could not match them and left their nets unannotated.
 
 6. Floorplan and power
 ======================

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold and clock slew repair on the routed database
+# eco.tcl : threshold-voltage swaps on the routed database
 # ============================================================================
 
 set results $::env(RESULTS_DIR)
@@ -22,16 +22,16 @@ foreach corner $corners libraries [list $::env(SLOW_LIB_FILES) \
 
 # The router's own result is kept, so that a rerun starts from it.
 read_db $results/5_3_fillcell.odb
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Plain names
 # ----------------------------------------------------------------------------
 
-# The scan port buffers and the table SRAM clock buffers carry brackets or a
-# slash in their own names. Written to SPEF, those names match nothing when
-# read back, so their nets were timed as ideal wires (hold at the scan_in
-# ports looked 50 ps worse than the wire really is). They are renamed.
+# Names with brackets or a slash of their own match nothing when read back
+# from SPEF, so those nets would be timed as ideal wires. Names made at the
+# source are plain already, and this only catches what a hook left.
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -49,28 +49,15 @@ foreach net [$block getNets] {
 }
 puts "tpe eco: $renamed names made plain"
 
-# The edits need an incremental detailed route, which on the frozen RTL's
-# routed database reported 3,071,645 violations in its first pass over the
-# whole die and was stopped. Until that is understood, the stage makes the
-# names plain and leaves the router's wires as they are.
-if {![info exists ::env(TPE_ECO_EDITS)] || $::env(TPE_ECO_EDITS) ne "1"} {
-  write_db $results/5_route.odb
-  puts "tpe eco: names only, no edits"
-  exit
-}
-
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
 # ASAP7 has one rule set, so one extraction serves every corner.
 define_process_corner -ext_model_index 0 X
-proc extract_corners {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::corners { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
-}
-extract_corners 5_4_eco_before
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_eco.spef
+foreach corner $corners { read_spef -corner $corner $results/5_4_eco.spef }
 
 set ::clock_tree_built 1
 source $::env(TPE_SDC)
@@ -79,186 +66,212 @@ source $::env(TPE_SDC)
 # Limits
 # ----------------------------------------------------------------------------
 
-# The flow repaired hold to 10 ps, so thousands of endpoints sit between 3
-# and 15 ps. The ECO margin covers only the few ps between this extraction
-# and sign-off's, to avoid rerouting all of them.
-set hold_margin       3
-set clock_slew_limit  55
-set hold_cell         BUFx2_ASAP7_75t_R
-set hold_cell_delay   10
-set hold_cells_max    8
-set setup_per_cell    30
-set clock_leaf_cell   BUFx24_ASAP7_75t_L
+# The three flavours of a cell share one layout but for the implant layers,
+# so a swap keeps every wire and needs no routing. Setup moves cells to SLVT,
+# hold moves them back towards RVT. The hold margin covers the few ps between
+# this extraction and sign-off's, and a hold swap keeps 5 ps of setup slack
+# on the cell or leaves its setup slack no worse.
+set hold_margin   3e-12
+set setup_guard   5e-12
+set setup_passes  8
+set hold_passes   6
 
-# insert_buffer appends a number to the names given, so the new cell is
-# found as the driver of the load pin.
-proc inserted_before {pin_name} {
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  return [[$net getFirstOutput] getInst]
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc usable {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return [expr {[$::db findMaster $name] ne "NULL"}]
 }
 
-proc worst_hold {pin corner} {
-  set path [lindex [find_timing_paths -path_delay min -to $pin -scenes $corner] 0]
-  if {$path eq ""} { return 1e9 }
-  return [sta::format_time [$path slack] 3]
+# Flavour order from fast to slow: SL, L, R.
+proc flavour {name toward} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem old]} { return "" }
+  if {$toward eq "fast"} {
+    set new [expr {$old eq "SL" ? "" : "SL"}]
+  } else {
+    set new [dict get {SL L L R R {}} $old]
+  }
+  if {$new eq "" || ![usable $stem$new]} { return "" }
+  return $stem$new
 }
 
-proc report_corners {label} {
+# A path end lasts only until the next path search, so its slack and cells
+# are read at once.
+
+# Cells of a path's data part. Clock buffers and gates keep their flavour,
+# since a swap there would move a whole branch.
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match clkbuf* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {$cell ni $cells} { lappend cells $cell }
+  }
+  return $cells
+}
+
+proc swap {cell master} {
+  [sta::sta_to_db_inst $cell] swapMaster [$::db findMaster $master]
+}
+
+proc master_of {cell} {
+  return [[[sta::sta_to_db_inst $cell] getMaster] getName]
+}
+
+proc setup_through {cell} {
+  set worst 1.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set path_end [lindex [find_timing_paths -path_delay max -scenes slow -through $pin] 0]
+    if {$path_end ne ""} { set worst [expr {min($worst, [$path_end slack])}] }
+  }
+  return $worst
+}
+
+proc hold_at {pin} {
+  set worst 1.0
   foreach corner $::corners {
-    puts "tpe eco $label $corner"
-    report_checks -path_delay min -scenes $corner -format end -group_path_count 3
-    report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+    set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $pin] 0]
+    if {$path_end ne ""} { set worst [expr {min($worst, [$path_end slack])}] }
   }
-  set worst 0
+  return $worst
+}
+
+proc setup_ends {} {
+  return [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+}
+
+proc hold_ends {margin} {
+  set pins {}
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      if {$pin ni $pins} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc summary {label} {
+  set line "tpe eco $label:"
+  foreach corner $::corners {
+    set setup [[lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+    set hold  [[lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
+    append line [format " %s setup %.1f hold %.1f," $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  }
+  set slow 0
+  set fast 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+      incr slow
+      if {$flavour eq "SL"} { incr fast }
+    }
+  }
+  append line [format " %d setup and %d hold endpoints, %d slew pins, SLVT %.1f%%" \
+    [llength [setup_ends]] [llength [hold_ends 0]] [llength [slew_violators]] [expr {100.0 * $fast / $slow}]]
+  puts $line
+}
+
+summary before
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+set setup_swaps 0
+for {set pass 1} {$pass <= $setup_passes} {incr pass} {
   set count 0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} { set worst $slew }
-    if {$slew > $::clock_slew_limit} { incr count }
+  foreach path_end [setup_ends] {
+    foreach cell [path_cells $path_end] {
+      set new [flavour [master_of $cell] fast]
+      if {$new eq ""} continue
+      swap $cell $new
+      incr count
+    }
   }
-  puts [format "tpe eco %s clock pins over %d ps: %d, worst %.1f ps" $label $::clock_slew_limit $count $worst]
+  incr setup_swaps $count
+  puts "tpe eco: setup pass $pass, $count cells to SLVT"
+  if {!$count} break
 }
-
-report_corners before
+summary "after setup"
 
 # ----------------------------------------------------------------------------
-# Hold misses at both corners
+# Hold
 # ----------------------------------------------------------------------------
 
-set hold_pins {}
-foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
-                  -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [[$path path] pin]
-    if {$pin ni $hold_pins} { lappend hold_pins $pin }
+# Each endpoint under the margin takes slower flavours along its path, one
+# cell at a time, until it meets the margin. A swap that costs the cell its
+# setup guard or gains no hold is undone.
+set hold_swaps 0
+for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+  set ends [hold_ends $hold_margin]
+  if {![llength $ends]} break
+  set count 0
+  foreach pin $ends {
+    set path_end [lindex [find_timing_paths -path_delay min -to $pin -sort_by_slack] 0]
+    foreach cell [path_cells $path_end] {
+      set hold [hold_at $pin]
+      if {$hold >= $hold_margin} break
+      set old [master_of $cell]
+      set new [flavour $old slow]
+      if {$new eq ""} continue
+      set setup [setup_through $cell]
+      swap $cell $new
+      if {[setup_through $cell] < min($setup, $setup_guard) || [hold_at $pin] <= $hold} {
+        swap $cell $old
+      } else {
+        incr count
+      }
+    }
   }
+  incr hold_swaps $count
+  puts "tpe eco: hold pass $pass, [llength $ends] endpoints, $count cells slower"
+  if {!$count} break
 }
-
-puts "tpe eco: [llength $hold_pins] hold endpoints under $hold_margin ps"
+summary "after hold"
 
 # ----------------------------------------------------------------------------
-# Clock pins over the slew limit
+# Slew
 # ----------------------------------------------------------------------------
 
-set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-  set net [get_full_name [get_nets -of_objects $pin]]
-  dict lappend slow_leaves $net [get_full_name $pin]
+set slew_swaps 0
+set drivers {}
+foreach name [slew_violators] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+  set driver [[$net getFirstOutput] getInst]
+  if {$driver ni $drivers} { lappend drivers $driver }
+}
+foreach driver $drivers {
+  set new [flavour [[$driver getMaster] getName] fast]
+  if {$new eq ""} continue
+  $driver swapMaster [$db findMaster $new]
+  incr slew_swaps
 }
 
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
+puts "tpe eco: $setup_swaps setup, $hold_swaps hold and $slew_swaps slew swaps"
+summary after
 
-remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-source $script_dir/route_prepare.tcl
-global_route -start_incremental
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 3 -format end
+report_check_types -max_slew -violators
 
-set added {}
-set skipped {}
-set count 0
-
-# Delay cells right at the endpoint, one after another. An endpoint whose
-# setup slack can't pay for them is left for the record.
-foreach pin $hold_pins {
-  set name [get_full_name $pin]
-  set slack [tcl::mathfunc::min [worst_hold $pin slow] [worst_hold $pin fast]]
-  set cells [expr {min($hold_cells_max, int(ceil(($hold_margin - $slack) / double($hold_cell_delay))))}]
-  set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes slow] 0]
-  if {$setup ne "" && [sta::format_time [$setup slack] 3] < $cells * $setup_per_cell} {
-    lappend skipped $name
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
-  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-  for {set cell 0} {$cell < $cells} {incr cell} {
-    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] -location $location \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    lappend added [[inserted_before $name] getName]
-    incr count
-  }
-  puts [format "tpe eco: %d delay cells before %s (slack %.1f ps)" $cells $name $slack]
-}
-
-# A leaf buffer among its far sinks takes them off the long branch.
-set count 0
-dict for {net pins} $slow_leaves {
-  set x 0.0
-  set y 0.0
-  foreach name $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-  insert_buffer -buffer_cell $clock_leaf_cell -load_pins [get_pins $pins] -location $location \
-    -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-  set buffer [inserted_before [lindex $pins 0]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  lappend added [$buffer getName]
-  puts "tpe eco: [$buffer getName] takes [llength $pins] clock pins off $net"
-  incr count
-}
-
-puts "tpe eco: [llength $added] cells added, [llength $skipped] hold endpoints left: $skipped"
-
-# ----------------------------------------------------------------------------
-# Placement of the new cells
-# ----------------------------------------------------------------------------
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] in $added} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-set touched {}
-foreach name $added {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} { lappend touched $net }
-  }
-}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "tpe eco: [llength $touched] nets rerouted"
-global_route -end_incremental
-
-# On a shared host the router waits for memory when asked to.
-if {[info exists ::env(TPE_ROUTE_MEMORY_GB)] && $::env(TPE_ROUTE_MEMORY_GB) ne ""} {
-  while {1} {
-    set available [lindex [exec grep MemAvailable /proc/meminfo] 1]
-    if {$available >= $::env(TPE_ROUTE_MEMORY_GB) * 1048576} break
-    puts "tpe eco: [expr {$available / 1048576}] GB available, waiting"
-    after 60000
-  }
-}
-
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 write_db $results/5_route.odb
-
-# ----------------------------------------------------------------------------
-# Timing after the ECO
-# ----------------------------------------------------------------------------
-
-extract_corners 5_4_eco_after
-report_corners after

@@ -62,9 +62,10 @@ hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and runs the
 sign-off command and the own checks (scan shift, four-state reset, clock
 tree, floorplan on the final database, SLVT share, GDS layers). The routed
 runs used `SETUP_REPAIR_ITERATIONS=20`, which bounds setup repair after the
-tree and leaves it out at global route. The `eco` stage makes instance and
-net names plain for the SPEF reader; its hold and clock-slew edits are kept
-behind `ECO_EDITS=1`, because their incremental route is not yet clean.
+tree and leaves it out at global route. The `eco` stage times the routed
+database with its own extraction and swaps cells between the RVT, LVT and
+SLVT flavours, which share one layout, for setup, hold and slew (plan
+section 5.2). It adds no cell and leaves every wire in place.
 
 ## Tools
 
