@@ -17,6 +17,11 @@ export POST_CTS_TCL           = $(TPE_ROOT)/flow/cts_finish.tcl
 # on average, and hold repair would have run for most of an hour.
 export HOLD_SLACK_MARGIN      = 10
 
+# The scan enable tree came out of routing 3% over the 320 ps slew limit at
+# 10 to 12 flops that repair at global route had left just under it, so
+# repair_design aims 10% below the limit.
+export SLEW_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
