@@ -39,7 +39,11 @@ set rows    [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
-# A pad feeds every strap of its rail that runs under it, at the pad's centre row.
+# A pad touches every strap of its rail that runs under it along the pad's
+# whole height, so each such strap is fed at points 1 um apart over the
+# 16 um that the pad covers. A single point at the pad's centre crowded the
+# current of each pad into three strap squares.
+set feed_step 1.0
 set points(VDD) {}
 set points(VSS) {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -50,10 +54,13 @@ for {set row 0} {$row < $rows} {incr row} {
     set fed 0
     foreach strap $straps($rail) {
       lassign $strap strap_x bottom top
-      if {abs($strap_x - $x) <= $pad_size / 2 && $y >= $bottom && $y <= $top} {
-        lappend points($rail) [format {["M7", %.3f, %.3f]} $strap_x $y]
-        incr fed
+      if {abs($strap_x - $x) > $pad_size / 2 || $y < $bottom || $y > $top} continue
+      for {set step 0} {$step * $feed_step <= $pad_size} {incr step} {
+        set feed_y [expr {$y - $pad_size / 2 + $step * $feed_step}]
+        if {$feed_y < $bottom || $feed_y > $top} continue
+        lappend points($rail) [format {["M7", %.3f, %.3f]} $strap_x $feed_y]
       }
+      incr fed
     }
     if {!$fed} { error [format "the %s bump at (%.1f, %.1f) is over no %s strap" $rail $x $y $rail] }
   }

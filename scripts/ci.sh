@@ -81,6 +81,16 @@ step supply env TPE_ODB=$placed openroad -no_init -no_splash -exit scripts/check
 TPE_ODB=$placed TPE_OUT=build/ci/cases/supply_cut.odb openroad -no_init -no_splash -exit tests/cases/make_supply_case.tcl > /dev/null 2>&1
 step supply_bad expect_fail env TPE_ODB=build/ci/cases/supply_cut.odb openroad -no_init -no_splash -exit scripts/check_supply.tcl
 
+# Committed bump map against one made from this floorplan
+bumps_fresh() {
+  TPE_BUMPS_DB=build/tpe/results/asap7/tpe/base/2_floorplan.odb TPE_BUMPS_TOML=$2 \
+    openroad -no_init -no_splash -exit -threads 1 flow/bumps.tcl > /dev/null 2>&1 || return 1
+  diff -q "$1" "$2"
+}
+sed '0,/"M7", [0-9.]*, [0-9.]*/s//"M7", 1.000, 1.000/' signoff/tpe.bumps.toml > build/ci/cases/bumps_moved.toml
+step bumps bumps_fresh signoff/tpe.bumps.toml build/ci/bumps.toml
+step bumps_bad expect_fail bumps_fresh build/ci/cases/bumps_moved.toml build/ci/bumps_bad.toml
+
 # Own checks of later stages, on bad databases made from the placed one
 cases=build/ci/cases
 flow_results=build/tpe/results/asap7/tpe/base
