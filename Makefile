@@ -51,7 +51,8 @@ INPUTS_cts       := $(ROOT)/flow/backend.mk $(ROOT)/flow/cts_prepare.tcl $(ROOT)
                     $(ROOT)/flow/repair.tcl
 INPUTS_grt       := $(ROOT)/flow/backend.mk $(ROOT)/flow/grt_prepare.tcl $(ROOT)/flow/repair.tcl
 INPUTS_route     := $(ROOT)/flow/backend.mk $(ROOT)/flow/route_prepare.tcl
-INPUTS_eco       := $(ROOT)/flow/backend.mk $(ROOT)/flow/eco.tcl
+INPUTS_eco       := $(ROOT)/flow/backend.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_names.tcl \
+                    $(ROOT)/flow/eco_apply.tcl
 INPUTS_final     := $(ROOT)/flow/backend.mk $(ROOT)/flow/final_report.tcl
 
 # Setup repair after the tree stops after this many iterations, and a bounded
@@ -113,11 +114,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	  PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/route_prepare.tcl
 	touch $@
 
-# The ECO reads the router's 5_3_fillcell.odb and writes 5_route.odb, which
-# the finishing steps load, so a rerun starts again from the router's result.
+# The ECO decides its swaps on an extracted copy of the router's
+# 5_3_fillcell.odb, and makes them on a fresh copy, which it writes as
+# 5_route.odb for the finishing steps. A rerun starts from the router's result.
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 final: $(STAMPS)/final.done

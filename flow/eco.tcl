@@ -20,34 +20,14 @@ foreach corner $corners libraries [list $::env(SLOW_LIB_FILES) \
   foreach library $libraries { read_liberty -corner $corner $library }
 }
 
-# The router's own result is kept, so that a rerun starts from it.
+# The router's own result is kept, so that a rerun starts from it. Extraction
+# drops the router's patch shapes from the database in memory, so this
+# session only decides the swaps. eco_apply.tcl makes them on a fresh copy.
 read_db $results/5_3_fillcell.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Plain names
-# ----------------------------------------------------------------------------
-
-# Names with brackets or a slash of their own match nothing when read back
-# from SPEF, so those nets would be timed as ideal wires. Names made at the
-# source are plain already, and this only catches what a hook left.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^scan_(in|out)\[[0-9]+\]_buffer$|^clkbuf_sram_.*/} $name]} {
-    $inst rename [string map {[ _ ] _ / _} $name]
-    incr renamed
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[regexp {^scan_(in|out)\[[0-9]+\]_buffered$|^clknet_sram_.*/} $name]} {
-    $net rename [string map {[ _ ] _ / _} $name]
-    incr renamed
-  }
-}
-puts "tpe eco: $renamed names made plain"
+source $script_dir/eco_names.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -68,10 +48,11 @@ source $::env(TPE_SDC)
 
 # The three flavours of a cell share one layout but for the implant layers,
 # so a swap keeps every wire and needs no routing. Setup moves cells to SLVT,
-# hold moves them back towards RVT. The hold margin covers the few ps between
-# this extraction and sign-off's, and a hold swap keeps 5 ps of setup slack
-# on the cell or leaves its setup slack no worse.
-set hold_margin   3e-12
+# hold moves them back towards RVT. The hold margin covers the difference
+# between this extraction and sign-off's, which reached 3.5 ps at a scan-in
+# port, and a hold swap keeps 5 ps of setup slack on the cell or leaves its
+# setup slack no worse.
+set hold_margin   5e-12
 set setup_guard   5e-12
 set setup_passes  8
 set hold_passes   6
@@ -117,7 +98,9 @@ proc path_cells {path_end} {
 }
 
 proc swap {cell master} {
-  [sta::sta_to_db_inst $cell] swapMaster [$::db findMaster $master]
+  set inst [sta::sta_to_db_inst $cell]
+  $inst swapMaster [$::db findMaster $master]
+  dict set ::swaps [$inst getName] $master
 }
 
 proc master_of {cell} {
@@ -150,7 +133,7 @@ proc setup_ends {} {
 proc hold_ends {margin} {
   set pins {}
   foreach corner $::corners {
-    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max [sta::time_sta_ui $margin] \
                         -group_path_count 100000 -endpoint_path_count 1] {
       set pin [$path_end pin]
       if {$pin ni $pins} { lappend pins $pin }
@@ -191,6 +174,7 @@ proc summary {label} {
   puts $line
 }
 
+set ::swaps {}
 summary before
 
 # ----------------------------------------------------------------------------
@@ -264,6 +248,7 @@ foreach driver $drivers {
   set new [flavour [[$driver getMaster] getName] fast]
   if {$new eq ""} continue
   $driver swapMaster [$db findMaster $new]
+  dict set ::swaps [$driver getName] $new
   incr slew_swaps
 }
 
@@ -274,4 +259,8 @@ report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 3 -f
 report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 3 -format end
 report_check_types -max_slew -violators
 
-write_db $results/5_route.odb
+# The last flavour of each swapped cell
+set list [open $results/5_4_eco_swaps.txt w]
+dict for {name master} $::swaps { puts $list [list $name $master] }
+close $list
+puts "tpe eco: [dict size $::swaps] cells in 5_4_eco_swaps.txt"
