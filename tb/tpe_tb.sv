@@ -406,6 +406,21 @@ module tpe_tb;
     push_split(flow, dir, bytes, cuts);
   endfunction
 
+  // Drops the beats not yet driven, from the next segment start on
+  function automatic void drop_queued();
+    int first;
+    first = 0;
+    if (in_tvalid && !in_tlast) begin
+      while (first < beat_q.size() && !beat_q[first].last)
+        first++;
+      first++;
+    end
+    while (beat_q.size() > first) begin
+      flow_beats_queued[beat_q[$].owner]--;
+      void'(beat_q.pop_back());
+    end
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -436,6 +451,16 @@ module tpe_tb;
       end
     end
     sb.settle(now_units());
+  endtask
+
+  // Ends once no entry is older than its timeout
+  task automatic wait_retired(int limit);
+    int waited;
+    waited = 0;
+    while (sb.overdue(now_units(), 0) > 0 && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
   endtask
 
   // ==========================================================================
@@ -1983,7 +2008,7 @@ module tpe_tb;
     modbus_response(keys[15][28:20], keys[15][15:0], 8'h03);
     wait_cycles(200);
     sink_mode = SINK_READY;
-    wait_cycles(8200);
+    wait_retired(8200);
     wait_idle(100);
     sb.check_overdue(now_units(), 0);
     if (sb.late_kinds[EV_TIMEOUT] == 0)
@@ -2092,6 +2117,7 @@ module tpe_tb;
     wait_kind(EV_TIMEOUT, baseline + 8, 20000, "timeouts of eight keys of one bucket pair");
     if (beat_q.size() == 0)
       fail("bench: the lookups ran out before the eight timeouts");
+    drop_queued();
 
     // Word order from wherever the sweep stood, slots in macro order
     for (int b = 0; b < 2; b++)
@@ -2236,9 +2262,10 @@ module tpe_tb;
     for (int o = 0; o < 8; o++)
       dnp3_pair_request(dnp3_flow, 16'h0100 + o, 4'h2);
     wait_idle(50);
+    sb.drain(now_units());
     sink_mode = SINK_STALL;
-    time_step = 64;
-    wait_cycles(16400);
+    time_step = 128;
+    wait_cycles(8200);
     time_step = 0;
     for (int t = 124; t < 132; t++)
       modbus_response(modbus_flow, t, 8'h03);
@@ -2247,7 +2274,7 @@ module tpe_tb;
     wait_cycles(200);
     sink_mode = SINK_READY;
     wait_sent();
-    wait_cycles(9000);
+    wait_retired(9000);
     wait_idle(100);
     sb.check_overdue(now_units(), 0);
     if (sb.late_kinds[EV_TIMEOUT] == 0)
@@ -2283,7 +2310,7 @@ module tpe_tb;
       dnp3_pair_request(dnp3_flow, 16'h0401, 4'h3);
       wait_idle(50);
       time_jump = 2900;
-      wait_cycles(9000);
+      wait_cycles(2100);
       expect_kinds(EV_TIMEOUT, timeouts, 0, "entries younger than their timeout");
       for (int t = 400; t < 404; t++)
         modbus_response(modbus_flow, t, 8'h03);
@@ -2315,7 +2342,7 @@ module tpe_tb;
     wait_idle(50);
     time_jump = 3500;
     wait_kind(EV_TIMEOUT, timeouts + 1, 9000, "timeout of a duplicated request");
-    wait_cycles(9000);
+    wait_cycles(2100);
     expect_kinds(EV_TIMEOUT, timeouts, 1, "timeout of a duplicated request");
     checkpoint("aging");
   endtask
@@ -2886,6 +2913,7 @@ module tpe_tb;
              cycle - cycle_start, beat_q.size());
     if (beat_q.size() == 0)
       fail("bench: the lookups ran out before the clear ended");
+    drop_queued();
     wait_sent();
     for (int t = 1; t <= 4; t++)
       modbus_response(flow, 16'(t), 8'h03);

@@ -519,6 +519,15 @@ package tpe_tb_pkg;
       end
     endfunction
 
+    function int overdue(longint now, longint slack);
+      int count;
+      count = 0;
+      foreach (model.entries[k])
+        if (now - model.entries[k].issue_hi > longint'(model.cfg.timeout[model.entries[k].proto]) + slack)
+          count++;
+      return count;
+    endfunction
+
     // Entries older than their timeout plus slack must have been retired
     function void check_overdue(longint now, longint slack);
       int shown;
