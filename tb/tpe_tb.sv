@@ -1929,7 +1929,7 @@ module tpe_tb;
   endtask
 
   // Hashes are linear, so a flow's part and a transaction id's part add up
-  function automatic void bucket_pair_keys(int count, ref bit [28:0] keys[$]);
+  function automatic void bucket_pair_keys(int count, ref bit [28:0] keys[$], input int first_flow = 200);
     int        by_words [bit [15:0]];
     bit [15:0] words;
     bit [15:0] target;
@@ -1940,7 +1940,7 @@ module tpe_tb;
     end
     keys.delete();
     target = bucket_words({9'd200, 4'h0, 16'h1234});
-    for (int f = 200; f < FLOWS && keys.size() < count; f++) begin
+    for (int f = first_flow; f < FLOWS && keys.size() < count; f++) begin
       words = target ^ bucket_words({9'(f), 20'd0});
       if (by_words.exists(words))
         keys.push_back({9'(f), 4'h0, 16'(by_words[words])});
@@ -2194,6 +2194,36 @@ module tpe_tb;
     return q;
   endfunction
 
+  // The keys hold one slot of every macro. Their issue time ends in 0x800,
+  // so that at an age of exactly the timeout the age limit differs from it
+  // in bits 11:8 alone.
+  task automatic timeout_edge(bit proto, bit [28:0] keys[$]);
+    longint issue;
+    int     timeouts;
+
+    issue     = ((now_units() >> 12) + 1) * 4096 + 12'h800;
+    time_jump = issue - now_units();
+    wait_cycles(4);
+    for (int i = 0; i < 8; i++)
+      if (proto == PROTO_DNP3)
+        dnp3_pair_request(keys[i][28:20], {4'h0, keys[i][15:4]}, keys[i][3:0]);
+      else
+        modbus_request(keys[i][28:20], keys[i][15:0], 8'h03);
+    wait_idle(50);
+    sb.drain(now_units());
+    if (now_units() != issue || model.entries.num() != 8)
+      fail("bench: keys of the timeout edge not issued together");
+
+    timeouts  = sb.kinds[EV_TIMEOUT];
+    time_jump = model.cfg.timeout[proto];
+    wait_cycles(2100);
+    expect_kinds(EV_TIMEOUT, timeouts, 0, $sformatf("%s keys at an age of exactly their timeout", proto ? "DNP3" : "Modbus"));
+    time_jump = 1;
+    wait_kind(EV_TIMEOUT, timeouts + 8, 2100, $sformatf("%s keys one unit past their timeout", proto ? "DNP3" : "Modbus"));
+    wait_idle(50);
+    sb.check_overdue(now_units(), 0);
+  endtask
+
   task automatic test_aging();
     bit [28:0]   keys[$];
     int          modbus_flow;
@@ -2334,6 +2364,11 @@ module tpe_tb;
     for (int i = 0; i < 8; i++)
       modbus_response(keys[i][28:20], keys[i][15:0], 8'h03);
     wait_idle(50);
+
+    // Timeouts in every macro at exactly one unit past the timeout
+    timeout_edge(PROTO_MODBUS, keys);
+    bucket_pair_keys(8, keys, 300);
+    timeout_edge(PROTO_DNP3, keys);
 
     // A duplicate leaves one entry, so one timeout
     timeouts = sb.kinds[EV_TIMEOUT];
