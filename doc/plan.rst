@@ -960,7 +960,9 @@ The runs are listed below.
    aging            timeouts of both protocols, the 20-bit wrap, an event
                     stall past the wrap, responses racing the sweep, and
                     young entries kept over full sweeps on both sides of
-                    the wrap and in a slot of every macro
+                    the wrap and in a slot of every macro. Then keys of
+                    both protocols in a slot of every macro kept at an age
+                    of exactly their timeout and timed out one unit later
    dnp3             DNP3 classification, CRC errors, hunts, parse errors,
                     every header split, short frames and errors packed so
                     that several units share a beat, broadcast bounds and
@@ -991,22 +993,81 @@ bounds the clear time. With the clear sharing slots as the age sweep does
 (8,155 cycles), the occupancy passed 1,500 and inserts were refused at 1,653
 to 1,795 entries with seed 1.
 
+7.1.1 Run length
+^^^^^^^^^^^^^^^^
+
+The sign-off gate-level and mutant checks repeat every run many times, so
+the runs are kept short. Nearly all of the simulation time is spent in the
+design's own evaluation, at much the same cost in every cycle whatever the
+traffic, so the time of a run follows its cycle count. The bench sets no
+build option. The table below gives each run with seed 1 before and after
+the waits were shortened, in cycles and in seconds of the unoptimized
+build (Verilator at -O0) run one at a time on a shared machine (run
+2026-12-23 bench speed and survivors).
+
+.. table:: Run length
+
+   ===============  =============  =======  ========  ====
+   Run              Cycles before  Cycles   s before  s
+   ===============  =============  =======  ========  ====
+   workload                34,613   34,613       7.4   7.3
+   latency                  6,233    6,233       0.9   0.9
+   reset_core               8,681    8,681       2.1   2.1
+   reset_apb                9,699    9,699       2.4   2.5
+   reset_both               8,996    8,996       2.2   2.1
+   reset_handshake         72,102   72,102       9.5  10.1
+   stalls                  20,977   20,977       3.0   3.0
+   fill                    63,398   42,102       9.3   6.0
+   aging                   78,852   47,439      10.3   6.4
+   dnp3                    14,109   14,109       3.1   3.2
+   hazards                 40,473   29,816       6.7   4.9
+   registers               10,338   10,338       1.4   1.4
+   all runs               368,471  305,105      58.3  49.8
+   ===============  =============  =======  ========  ====
+
+The sign-off build (-O1) took 5.8 s for all twelve runs in the same run.
+The waits were shortened as follows, and every check was kept.
+
+* After an event stall the bench waits until no entry older than its
+  timeout is left, at most as long as the fixed wait that it replaces
+  (8,200 cycles in ``fill``, 9,000 in ``aging``).
+* Where a full sweep of the idle table must pass with no timeout, the bench
+  waits 2,100 cycles, two sweeps at one word every four cycles (section
+  2.9), instead of 9,000.
+* The stall past the wrap advances the time base by 128 units a cycle for
+  8,200 cycles instead of 64 for 16,400. An idle sweep then spans 131,072
+  units, a quarter of 2^19.
+* The lookup floods of ``fill`` and ``hazards`` are dropped from the
+  bench's queue once the timeouts or the clear that they must outlast have
+  been seen. The checks that they lasted long enough remain.
+
+The unoptimized runs still take 49.8 s together, above the budget of 40 s
+for all runs. ``reset_handshake`` alone takes 72,102 cycles, because each of
+its 104 core resets is followed by the 256-cycle walk and five register
+accesses, all of which are checked. The shortened waits rely on the idle
+sweep rate of section 2.9. A sweep slower than one word every eight cycles
+would leave part of the table unswept in a 2,100-cycle wait, and only the
+``aging`` step that expects eight timeouts within 2,100 cycles of their
+expiry bounds that rate.
+
+7.1.2 Coverage and mutants
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
 Line and branch coverage and the mutant draw are judged by the sign-off
-checks ``coverage`` and ``mutants``, which need every run to pass. Before the
-R21 fix they were run on a copy whose ``workload`` refusal check printed
-instead of failing. That run reached 99.91% of lines and 99.36% of branches
-and caught 27 of 30 mutants and 17 of 20 in control logic. With the fix and
-every run passing, the sign-off coverage check passed with the same line and
-branch figures (run 2026-12-23 RTL freeze), and the sign-off mutants check
-on the frozen RTL with the second round of tests caught 27 of 30 mutants and
-17 of 20 in control logic. The six survivors of that run are treated as
+checks ``coverage`` and ``mutants``, which need every run to pass. On the
+frozen RTL with the earlier tests (run 2026-12-23 route of the frozen RTL),
+the sign-off mutants check caught 28 of 30 mutants and 19 of 20 in control
+logic. The survivors were 11, 14 and 103. With the bench of this section the
+sign-off bench, coverage and mutants checks passed (run 2026-12-23 bench
+speed and survivors). Coverage reached 99.91% of lines and 99.36% of
+branches. The mutants check caught 28 of 30 mutants and 20 of 20 in control
+logic. Mutant 103 is now caught by ``aging``, and 11 and 14 survive.
+
+The survivors and the mutants caught by the later tests are treated as
 follows. The mutated netlist of the sign-off check keeps the names of the
 registers, which locate each survivor more closely than its listed text.
 Each catch below was seen on a hand-mutated copy of the RTL with seed 1,
-with all twelve runs passing on the RTL itself. With these tests the
-sign-off bench, coverage and mutants checks passed on the frozen RTL (run
-2026-12-23 route of the frozen RTL): 28 of 30 mutants and 19 of 20 in control
-logic were caught, and 11, 14 and 103 survive, as the list below expects.
+with all twelve runs passing on the RTL itself.
 
 * The first-beat select of the ingress hold (110) is caught by the
   ``hazards`` step whose held segment carries another ``in_tid`` on its later
@@ -1016,24 +1077,45 @@ logic were caught, and 11, 14 and 103 survive, as the list below expects.
 * The insert-or-check term of ``not_allowed`` in the matcher (11) changes no
   output. The term reaches the record only through the NOT_ALLOWED kind and
   through the ``not_allowed`` bit, which is masked to DUPLICATE, TABLE_FULL
-  and NOT_ALLOWED, and lookups and age operations never give those kinds. A
-  Yosys equivalence run of the matcher alone (``equiv_simple`` and
-  ``equiv_induct``) proved every output and register of the mutated copy
-  equal to the original. Only the mutated wire itself stayed unproven.
+  and NOT_ALLOWED, and lookups and age operations never give those kinds.
+  ``tb/prove_not_allowed.sh`` proves this on the matcher alone. It copies
+  the matcher into a scratch folder, sets the term to 1 in a second copy and
+  runs the Yosys equivalence flow (``equiv_make``, ``equiv_simple -seq 4``
+  and ``equiv_status -assert``) with the mutated wire left unmatched. All
+  313 equivalence cells, every output and register among them, were proved.
+  The same flow with the term at 0, which loses the NOT_ALLOWED events of
+  forbidden requests, leaves 5 cells unproven, and the script fails unless
+  it does. The sign-off check does not replace the mutant, so it stays a
+  listed survivor.
 * The clear mark of the message queue (16) loses its queue entries and
   keeps only the lane term. The earlier ``hazards`` step held five records,
   so that one always waited on the lane. The new step holds two, which both
   wait in the queue behind an event stall, and the clear must stay busy.
-* The counter bit (14) is bit 17 of ``UNMATCHED``. That counter takes at
-  most one event every second cycle, so reaching 2^17 needs more than
-  262,000 cycles. A run of 131,072 full-rate beats alone took 37 s of the
-  unoptimized bench, against 40 s for all runs together, so no such run was
-  added and the mutant stays a survivor.
-* The compare node (103) is the root of the DNP3 limit compare of macro 7.
-  An entry reaches macro 7 only as the eighth key of a full bucket pair, so
-  no DNP3 entry had been placed there. A step that put a young DNP3 key there
-  beside seven Modbus keys passed on a hand-mutated copy as well, for a
-  reason not yet found, and was left out. The mutant stays a survivor.
+* The counter bit (14) is bit 17 of ``UNMATCHED``, whose increment Yosys
+  reduces to one bit. No counter counts bytes, and the counters that can
+  take several increments in one cycle count front-end records and errors,
+  not this one. Every UNMATCHED event comes from one lookup, and a table
+  operation starts at most every second cycle, so the bit first rises after
+  131,072 lookups, at least 262,144 cycles. That is 86% of the cycles of all
+  twelve runs together, about 43 s of the unoptimized build by itself at
+  the rate of the table above, and about 5 s of the sign-off build, whose
+  rate over all runs was about 52,000 cycles a second. The step would
+  fit the time-outs of the sign-off check, but not the budget of 40 s for
+  all runs of the unoptimized build, so it was not added. The mutant stays
+  a survivor, which the mutant bars allow for long counters.
+* The compare node (103) is not the root of a compare. It is the
+  greater-than of bits 11:8 of the issue time over the DNP3 age limit (now
+  minus the timeout minus 1) in macro 7. Inverted, it changes the result
+  only while the issue time and the limit agree in bits 19:12, and no
+  earlier step placed a DNP3 entry in macro 7 at such a time. The
+  ``aging`` run now issues eight keys of one bucket pair,
+  one in each macro, at a time that ends in 0x800, first as Modbus and then
+  as DNP3 requests, the eighth key landing in macro 7. At an age of exactly
+  the timeout the limit ends in 0x7FF, and no key may time out over two
+  idle sweeps. One unit later every key must time out with a latency of the
+  timeout plus one. With the node inverted on a copy of the RTL, the DNP3
+  key in macro 7 timed out at an age of 5,000 units, its timeout, and the
+  run failed.
 * The reset of the idle turn (106) holds the turn with the sweep, which
   then takes every idle slot in which it is ready while a stash entry is
   held. The ``fill`` run now times two keys 128 words apart in sub-table 0
