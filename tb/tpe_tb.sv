@@ -406,6 +406,21 @@ module tpe_tb;
     push_split(flow, dir, bytes, cuts);
   endfunction
 
+  // Drops the beats not yet driven, from the next segment start on
+  function automatic void drop_queued();
+    int first;
+    first = 0;
+    if (in_tvalid && !in_tlast) begin
+      while (first < beat_q.size() && !beat_q[first].last)
+        first++;
+      first++;
+    end
+    while (beat_q.size() > first) begin
+      flow_beats_queued[beat_q[$].owner]--;
+      void'(beat_q.pop_back());
+    end
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -436,6 +451,16 @@ module tpe_tb;
       end
     end
     sb.settle(now_units());
+  endtask
+
+  // Ends once no entry is older than its timeout
+  task automatic wait_retired(int limit);
+    int waited;
+    waited = 0;
+    while (sb.overdue(now_units(), 0) > 0 && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
   endtask
 
   // ==========================================================================
@@ -1904,7 +1929,7 @@ module tpe_tb;
   endtask
 
   // Hashes are linear, so a flow's part and a transaction id's part add up
-  function automatic void bucket_pair_keys(int count, ref bit [28:0] keys[$]);
+  function automatic void bucket_pair_keys(int count, ref bit [28:0] keys[$], input int first_flow = 200);
     int        by_words [bit [15:0]];
     bit [15:0] words;
     bit [15:0] target;
@@ -1915,7 +1940,7 @@ module tpe_tb;
     end
     keys.delete();
     target = bucket_words({9'd200, 4'h0, 16'h1234});
-    for (int f = 200; f < FLOWS && keys.size() < count; f++) begin
+    for (int f = first_flow; f < FLOWS && keys.size() < count; f++) begin
       words = target ^ bucket_words({9'(f), 20'd0});
       if (by_words.exists(words))
         keys.push_back({9'(f), 4'h0, 16'(by_words[words])});
@@ -1983,7 +2008,7 @@ module tpe_tb;
     modbus_response(keys[15][28:20], keys[15][15:0], 8'h03);
     wait_cycles(200);
     sink_mode = SINK_READY;
-    wait_cycles(8200);
+    wait_retired(8200);
     wait_idle(100);
     sb.check_overdue(now_units(), 0);
     if (sb.late_kinds[EV_TIMEOUT] == 0)
@@ -2092,6 +2117,7 @@ module tpe_tb;
     wait_kind(EV_TIMEOUT, baseline + 8, 20000, "timeouts of eight keys of one bucket pair");
     if (beat_q.size() == 0)
       fail("bench: the lookups ran out before the eight timeouts");
+    drop_queued();
 
     // Word order from wherever the sweep stood, slots in macro order
     for (int b = 0; b < 2; b++)
@@ -2168,6 +2194,36 @@ module tpe_tb;
     return q;
   endfunction
 
+  // The keys hold one slot of every macro. Their issue time ends in 0x800,
+  // so that at an age of exactly the timeout the age limit differs from it
+  // in bits 11:8 alone.
+  task automatic timeout_edge(bit proto, bit [28:0] keys[$]);
+    longint issue;
+    int     timeouts;
+
+    issue     = ((now_units() >> 12) + 1) * 4096 + 12'h800;
+    time_jump = issue - now_units();
+    wait_cycles(4);
+    for (int i = 0; i < 8; i++)
+      if (proto == PROTO_DNP3)
+        dnp3_pair_request(keys[i][28:20], {4'h0, keys[i][15:4]}, keys[i][3:0]);
+      else
+        modbus_request(keys[i][28:20], keys[i][15:0], 8'h03);
+    wait_idle(50);
+    sb.drain(now_units());
+    if (now_units() != issue || model.entries.num() != 8)
+      fail("bench: keys of the timeout edge not issued together");
+
+    timeouts  = sb.kinds[EV_TIMEOUT];
+    time_jump = model.cfg.timeout[proto];
+    wait_cycles(2100);
+    expect_kinds(EV_TIMEOUT, timeouts, 0, $sformatf("%s keys at an age of exactly their timeout", proto ? "DNP3" : "Modbus"));
+    time_jump = 1;
+    wait_kind(EV_TIMEOUT, timeouts + 8, 2100, $sformatf("%s keys one unit past their timeout", proto ? "DNP3" : "Modbus"));
+    wait_idle(50);
+    sb.check_overdue(now_units(), 0);
+  endtask
+
   task automatic test_aging();
     bit [28:0]   keys[$];
     int          modbus_flow;
@@ -2236,9 +2292,10 @@ module tpe_tb;
     for (int o = 0; o < 8; o++)
       dnp3_pair_request(dnp3_flow, 16'h0100 + o, 4'h2);
     wait_idle(50);
+    sb.drain(now_units());
     sink_mode = SINK_STALL;
-    time_step = 64;
-    wait_cycles(16400);
+    time_step = 128;
+    wait_cycles(8200);
     time_step = 0;
     for (int t = 124; t < 132; t++)
       modbus_response(modbus_flow, t, 8'h03);
@@ -2247,7 +2304,7 @@ module tpe_tb;
     wait_cycles(200);
     sink_mode = SINK_READY;
     wait_sent();
-    wait_cycles(9000);
+    wait_retired(9000);
     wait_idle(100);
     sb.check_overdue(now_units(), 0);
     if (sb.late_kinds[EV_TIMEOUT] == 0)
@@ -2283,7 +2340,7 @@ module tpe_tb;
       dnp3_pair_request(dnp3_flow, 16'h0401, 4'h3);
       wait_idle(50);
       time_jump = 2900;
-      wait_cycles(9000);
+      wait_cycles(2100);
       expect_kinds(EV_TIMEOUT, timeouts, 0, "entries younger than their timeout");
       for (int t = 400; t < 404; t++)
         modbus_response(modbus_flow, t, 8'h03);
@@ -2308,6 +2365,11 @@ module tpe_tb;
       modbus_response(keys[i][28:20], keys[i][15:0], 8'h03);
     wait_idle(50);
 
+    // Timeouts in every macro at exactly one unit past the timeout
+    timeout_edge(PROTO_MODBUS, keys);
+    bucket_pair_keys(8, keys, 300);
+    timeout_edge(PROTO_DNP3, keys);
+
     // A duplicate leaves one entry, so one timeout
     timeouts = sb.kinds[EV_TIMEOUT];
     modbus_request(modbus_flow, 300, 8'h03);
@@ -2315,7 +2377,7 @@ module tpe_tb;
     wait_idle(50);
     time_jump = 3500;
     wait_kind(EV_TIMEOUT, timeouts + 1, 9000, "timeout of a duplicated request");
-    wait_cycles(9000);
+    wait_cycles(2100);
     expect_kinds(EV_TIMEOUT, timeouts, 1, "timeout of a duplicated request");
     checkpoint("aging");
   endtask
@@ -2886,6 +2948,7 @@ module tpe_tb;
              cycle - cycle_start, beat_q.size());
     if (beat_q.size() == 0)
       fail("bench: the lookups ran out before the clear ended");
+    drop_queued();
     wait_sent();
     for (int t = 1; t <= 4; t++)
       modbus_response(flow, 16'(t), 8'h03);
