@@ -41,12 +41,16 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                 route                             ps                       57%
    2026-12-23  route of the frozen RTL          final,       -108      -8.0       -2.7    --        0      10,277 um2,
                                                 sign-off                          ps                       71,697 cells
+   2026-12-23  frozen RTL, registers mapped     detailed     -166      -24.7      --      --        --     19,806 um2
+               first (e5507e9), 3 threads       placement                                                  placed, 54%,
+                                                                                                           73,096 cells
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
 placement of the full netlist", "Trial route of the full netlist",
 "Placement after the first retiming", "First route of the retimed netlist",
 "RTL freeze", "RTL comparison and register array names", "ECO trial on the
-first route" and "Route of the frozen RTL". The figures
+first route", "Route of the frozen RTL" and "RTL comparison and dropped
+registers". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
