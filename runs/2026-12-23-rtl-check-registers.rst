@@ -165,10 +165,12 @@ route at 8, and the difference lies within the placement noise seen before
 Open points
 -----------
 
-- The rtl check ran on the synthesized netlist, not on a layout. Scan
-  stitching, the clock tree, routing and the equiv check were not run with
-  the fix, so the final timing and the scan chains of the larger netlist are
-  not known.
+- The rtl check ran on the synthesized netlist, not on a layout. The clock
+  tree, routing and the equiv check were not run with the fix, so the final
+  timing is not known.
+- Scan replacement at the floorplan replaced 12,627 of the 12,658 flops, and
+  the 16 chains hold 836 to 838 flops each. The 31 flops left as they were
+  were not traced, and the scan shift was not simulated.
 - The bench and the gate-level simulation were not run on the new netlist.
 - ``scripts/flop_names.py`` pairs by name only, so it counts the 31 netlist
   flops above as unpaired although the check does not.
