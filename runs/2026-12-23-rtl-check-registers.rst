@@ -104,7 +104,9 @@ The 158 RTL registers left over become unused once the RTL is folded. The
 check drops them as well, as its count of 12,627 registers is the 12,785 less
 these. The 31 netlist flops left over are ``err_event`` bits 0
 to 23 and 117 to 119 and ``result_entry`` bits 60 to 63, whose RTL bits have
-no driver in the check's reading. The check reported neither group.
+no driver in the check's reading. Their outputs reach no port, register or
+macro, and the floorplan's dead logic removal takes them out (88 instances).
+The check reported neither group.
 
 The rtl check on the fixed synthesized netlist passed in 336 s::
 
@@ -168,9 +170,9 @@ Open points
 - The rtl check ran on the synthesized netlist, not on a layout. The clock
   tree, routing and the equiv check were not run with the fix, so the final
   timing is not known.
-- Scan replacement at the floorplan replaced 12,627 of the 12,658 flops, and
-  the 16 chains hold 836 to 838 flops each. The 31 flops left as they were
-  were not traced, and the scan shift was not simulated.
+- Scan replacement at the floorplan replaced all 12,627 flops left after the
+  dead logic removal, and the 16 chains hold 836 to 838 flops each. The scan
+  shift was not simulated.
 - The bench and the gate-level simulation were not run on the new netlist.
 - ``scripts/flop_names.py`` pairs by name only, so it counts the 31 netlist
   flops above as unpaired although the check does not.
