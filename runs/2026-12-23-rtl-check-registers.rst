@@ -16,7 +16,7 @@ was compared with the RTL as the check reads it (Yosys JSON of the flattened
 RTL after ``memory_map``), with the synthesized netlist of that run, and with
 Yosys runs that fold and merge the RTL (``scripts/register_classes.py``).
 Synthesis of the same RTL was then repeated in separate work folders, and the
-rtl check was run once on the fixed synthesized netlist::
+rtl check was run once on the trial's synthesized netlist::
 
     make synth WORK_HOME=build/syn-flops NUM_CORES=3
     signoff run build/so-rtl.toml --only rtl --out build/so-rtl -j 3
@@ -67,18 +67,27 @@ The other registers of that class (``clear_word``, ``victim_pointer``,
 report's lists, so the check did not pair them by name. They were not traced
 further. The 136 unnamed netlist flops (``_81459_`` and on) remain in the
 trial without the state machine pass below, so that pass is not their only
-source. They were not traced either, and the fix leaves none.
+source. They were not traced either, and the trial leaves none.
 
 Every one of the 4,552 registers whose next state reads an unpaired RTL
 register directly is in the report's list of differing registers. Of the
 3,583 others in that list, all but 145 are reached from the unpaired
 registers through further registers.
 
-Fix
----
+Trial fix
+---------
 
-``flow/synth_canonicalize.tcl`` now maps every register to a library flop
-after the array mapping and before any generic pass. Each flop is named after
+A trial version of ``flow/synth_canonicalize.tcl`` mapped every register to
+a library flop after the array mapping and before any generic pass. The
+lines added to it were::
+
+    simplemap t:\$dff
+    select -assert-none t:\$*dff* t:\$*dlatch* t:\$*sr
+    yosys rename -wire t:\$_DFF_*
+    dfflibmap {*}$::lib_args {*}$::lib_dont_use_args t:\$_DFF_*
+    select -assert-none t:\$_DFF_*
+
+ Each flop is named after
 its RTL bit (``rename -wire``) and mapped by ``dfflibmap`` with the flow's
 Liberty files and exclusions. Folding, merging and state machine recoding
 then have no register cells left to change. A second trial kept the
@@ -97,7 +106,7 @@ macros included.
    ===========================  ======  ======  ========  ============  ======  ========
    frozen route, 1_2_yosys.v    10,399  10,250  2,535     149           60,352  16,486
    keep attribute and -nofsm    10,992  10,733  2,052     259           60,722  16,659
-   fix, registers mapped first  12,658  12,627  158       31            73,096  18,322
+   trial, registers mapped      12,658  12,627  158       31            73,096  18,322
    ===========================  ======  ======  ========  ============  ======  ========
 
 The 158 RTL registers left over become unused once the RTL is folded. The
@@ -108,7 +117,7 @@ no driver in the check's reading. Their outputs reach no port, register or
 macro, and the floorplan's dead logic removal takes them out (88 instances).
 The check reported neither group.
 
-The rtl check on the fixed synthesized netlist passed in 336 s::
+The rtl check on the trial's synthesized netlist passed in 336 s::
 
     PASS  rtl          7 of 7 items passed, 336 s
         note: not a full proof: 8 of 38923 compare points rest on 20000 random cycles (u_cuckoo_table.occupancy[10], ...)
@@ -116,7 +125,7 @@ The rtl check on the fixed synthesized netlist passed in 336 s::
 .. table:: rtl check before and after
 
    ==========================  ===============  ===================
-   Item                        Frozen route     Fixed synthesis
+   Item                        Frozen route     Trial synthesis
    ==========================  ===============  ===================
    registers differing         8,080 of 10,221  0 of 12,627
    registers undecided         65               8
@@ -134,7 +143,7 @@ runs.
 Cost
 ----
 
-The fix adds 2,259 flops and 12,744 cells, 11% of the area with macros and
+The trial adds 2,259 flops and 12,744 cells, 11% of the area with macros and
 22% of the standard cell area (8,230 to 10,067 um2). The added logic was not
 broken down by register class. The largest increases are 3,362 OA22 cells
 and 1,770 buffers. The tie-low net of the top module now drives
@@ -143,7 +152,7 @@ duplicate registers is expected to give the same pairing without these
 cells. The keep trial shows that merging and recoding cost only 370 cells,
 so nearly all of the cost comes from the constant registers.
 
-The fixed netlist was also floorplanned and placed in the same folder
+The trial netlist was also floorplanned and placed in the same folder
 (``make place WORK_HOME=build/syn-flops NUM_CORES=3``). Synthesis ran again
 there from the committed script and gave the same netlist. The outline grows
 with the area, because the core is sized from it.
@@ -151,7 +160,7 @@ with the area, because the core is sized from it.
 .. table:: Placement against the frozen route
 
    ======================  ==================  ==================
-   Figure                  Frozen route        Fix
+   Figure                  Frozen route        Trial
    ======================  ==================  ==================
    die                     233.66 x 147.69 um  246.46 x 155.79 um
    placed area             17,679 um2, 54%     19,806 um2, 54%
@@ -164,11 +173,20 @@ The worst path is the parse loop as before (``u_parser.src_field[2]`` to
 route at 8, and the difference lies within the placement noise seen before
 (about 50 ps).
 
+Decision
+--------
+
+The trial is not taken into the flow. It moves the block 12,744 cells
+further from the planned 49,000 and costs placed timing, to keep registers
+whose value never changes. The constant and duplicate registers are to be
+removed from the RTL instead, which reopens the frozen RTL, so the rtl check
+stays open on the flow as it is.
+
 Open points
 -----------
 
 - The rtl check ran on the synthesized netlist, not on a layout. The clock
-  tree, routing and the equiv check were not run with the fix, so the final
+  tree, routing and the equiv check were not run with the trial, so the final
   timing is not known.
 - Scan replacement at the floorplan replaced all 12,627 flops left after the
   dead logic removal, and the 16 chains hold 836 to 838 flops each. The scan

@@ -42,7 +42,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-23  route of the frozen RTL          final,       -108      -8.0       -2.7    --        0      10,277 um2,
                                                 sign-off                          ps                       71,697 cells
    2026-12-23  frozen RTL, registers mapped     detailed     -166      -24.7      --      --        --     19,806 um2
-               first (e5507e9), 3 threads       placement                                                  placed, 54%,
+               first (trial), 3 threads         placement                                                  placed, 54%,
                                                                                                            73,096 cells
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
