@@ -73,6 +73,9 @@ step gds_layers_bad expect_fail $PYTHON_EXE scripts/check_gds_layers.py build/ci
 step vt_share_bad expect_failure "FAIL vt_share: SLVT" python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.v
 step xprop_bad expect_failure "XPROP FAIL in_tready never rose" bash scripts/xprop_sim.sh tests/cases/xprop_unreset_ready.v build/ci/xprop-bad
 
+# Sign-off mutant 11 is equivalent to the RTL; the proof fails on a real change
+step mutant_11_proof bash tb/prove_not_allowed.sh build/ci/prove-not-allowed
+
 # Flow through global placement, with its own checks
 step place make place
 step early signoff run signoff/tpe.toml --early $placed --out build/ci/early
