@@ -81,7 +81,8 @@ proc flavour {name toward} {
 }
 
 # A path end lasts only until the next path search, so its slack and cells
-# are read at once.
+# are read at once. A search gives one path a group, so the worst of them is
+# taken by sorting.
 
 # Cells of a path's data part. Clock buffers and gates keep their flavour,
 # since a swap there would move a whole branch.
@@ -110,7 +111,7 @@ proc master_of {cell} {
 proc setup_through {cell} {
   set worst 1.0
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set path_end [lindex [find_timing_paths -path_delay max -scenes slow -through $pin] 0]
+    set path_end [lindex [find_timing_paths -path_delay max -scenes slow -through $pin -sort_by_slack] 0]
     if {$path_end ne ""} { set worst [expr {min($worst, [$path_end slack])}] }
   }
   return $worst
@@ -119,7 +120,7 @@ proc setup_through {cell} {
 proc hold_at {pin} {
   set worst 1.0
   foreach corner $::corners {
-    set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $pin] 0]
+    set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $pin -sort_by_slack] 0]
     if {$path_end ne ""} { set worst [expr {min($worst, [$path_end slack])}] }
   }
   return $worst
@@ -197,6 +198,7 @@ for {set pass 1} {$pass <= $setup_passes} {incr pass} {
   if {!$count} break
 }
 summary "after setup"
+set setup_floor [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -204,7 +206,7 @@ summary "after setup"
 
 # Each endpoint under the margin takes slower flavours along its path, one
 # cell at a time, until it meets the margin. A swap that costs the cell its
-# setup guard or gains no hold is undone.
+# setup guard, worsens the block's setup slack or gains no hold is undone.
 set hold_swaps 0
 for {set pass 1} {$pass <= $hold_passes} {incr pass} {
   set ends [hold_ends $hold_margin]
@@ -220,7 +222,8 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
       if {$new eq ""} continue
       set setup [setup_through $cell]
       swap $cell $new
-      if {[setup_through $cell] < min($setup, $setup_guard) || [hold_at $pin] <= $hold} {
+      set worst [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+      if {[setup_through $cell] < min($setup, $setup_guard) || $worst < $setup_floor || [hold_at $pin] <= $hold} {
         swap $cell $old
       } else {
         incr count
