@@ -9,38 +9,38 @@ pairing, exception, mismatch, duplicate, forbidden function, timeout or
 protocol error. It is one flat hardened block on ASAP7 with a seven-metal
 stack (M1 to M7), at 900 MHz, with ten SRAM macros and an APB control port.
 
-![Frozen RTL after global route: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-23-frozen-grt.png)
+![Final layout of the route with the threshold-voltage ECO: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-23-vt-eco-final.png)
 
 The design is **not signed off**. The RTL is frozen (run record "RTL
-freeze"). The frozen RTL has been routed with no router violation and taken
-to the GDS, the hand-off views and a whole sign-off run by `make signoff`
-(run record "Route of the frozen RTL"). What that run left open is listed in
-`signoff/pending` and below.
+freeze"). It has been routed with no router violation, taken through a
+threshold-voltage ECO to the GDS and the hand-off views, and signed off by
+`make signoff` (run record "Route with the threshold-voltage ECO"). What
+that run left open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure. "Routed" is the route of the frozen RTL; its sign-off run
-made the figures marked sign-off.
+measured figure. "Route with the ECO" is the latest routed run; its
+sign-off run made the figures marked sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS -108.5 ps, 345 endpoints, TNS -8.0 ns (sign-off, func SS), all in the parser | route of the frozen RTL |
-| Placed slack goal | WNS no worse than -55 ps | -138.5 ps: **missed** (parser only) | route of the frozen RTL |
-| Hold at every corner | >= 0 | -2.7 ps at FF on 2 endpoints (`in_tid[6]` to the ingress tail register), others met | sign-off, route of the frozen RTL |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS -32.3 ps, 41 endpoints, TNS -0.37 ns (sign-off, func SS), all in the parser; -111.8 ps before the ECO | route with the ECO |
+| Placed slack goal | WNS no worse than -55 ps | -142.5 ps: **missed** (parser only) | route with the ECO |
+| Hold at every corner | >= 0 | +2.2 ps at FF, +4.0 ps at SS, +5.9 ps at TT, both modes | sign-off, route with the ECO |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | bench `workload` |
 | Table throughput | >= 450 operations per 1,000 cycles | 468 | bench `workload` |
 | Header to event latency | <= 9 cycles | 9 | bench `latency` |
-| Bench | all runs pass | 16 of 16 items pass | sign-off bench |
-| Coverage | 90% lines and branches | passes (3 of 3 items) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; survivors 11, 14 and 103 (plan section 7.1) | sign-off mutants |
-| Size | about 49,000 instances | 60,352 synthesized; 71,697 routed | route of the frozen RTL |
-| Start utilization | 53% | 52.9% (placed 54%, 57% after global route) | RTL freeze, route of the frozen RTL |
-| Outline | 1.6:1, long edge south | core 229.23 x 143.37 um, die 233.55 x 147.69 um | RTL freeze |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | VDD within limit; VSS 3.59%: **missed** | sign-off |
-| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | route of the frozen RTL |
-| Router DRC | 0 | 0 after nine passes | route of the frozen RTL |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, power, parasitics, clocks and goals fail only on stale pending rows (removed since); electrical (scan_en slew), slack, ir and rtl are open | route of the frozen RTL |
+| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 49.8 s at -O0 for the 12 runs: **over 40 s** | sign-off, route with the ECO |
+| Coverage | 90% lines and branches | passes (3 of 3 items) | sign-off, route with the ECO |
+| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items); survivors 11 (proved equivalent) and 14 (needs 262,144 cycles), plan section 7.1 | sign-off, route with the ECO |
+| Size | about 49,000 instances | 60,352 synthesized; 71,661 routed | route with the ECO |
+| Start utilization | 53% | 52.9% (placed 54%, 57% routed) | RTL freeze, route with the ECO |
+| Outline | 1.6:1, long edge south | core 229.23 x 143.37 um, die 233.66 x 147.69 um | RTL freeze |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | worst rail 2.27%: passes | sign-off, route with the ECO |
+| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | route with the ECO |
+| Router DRC | 0 | 0 after eight passes | route with the ECO |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (setup) and rtl open | route with the ECO |
 
 ## Use
 
@@ -50,8 +50,10 @@ The test command, run by CI, is
 
 It runs `signoff run signoff/tpe.toml --only lock,design,bench,coverage,mutants`
 beside the flow through detailed placement (`make place`), each own check on
-its bad case, `signoff run --early` on the placed database, the floorplan and
-scan check and the supply check, and ends with `ci: N passed, N failed`. The
+its bad case, the equivalence proof of sign-off mutant 11, `signoff run
+--early` on the placed database, the floorplan and scan check, the supply
+check and a comparison of the committed bump map with one made from the
+floorplan, and ends with `ci: N passed, N failed`. The
 function checks take most of an hour, well over the 20 minutes aimed at.
 
 Stage targets: `make platform synth floorplan place cts grt route eco final
@@ -93,21 +95,22 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The parser misses the clock: -108.5 ps routed (345 endpoints), -138.5 ps
-  at placement. Every other unit meets timing.
-- Hold misses of -2.7 ps at FF on two ingress endpoints, and the slew of
-  `scan_en` at ten parser scan-enable pins (329 ps against 320 ps). The
-  ECO's edits that would mend them are not usable yet (see above).
-- Static drop on VSS is 3.59% against 3%, near the north-east table macros.
-- The rtl check still reads 8,080 registers as different from the RTL, with
-  2,416 RTL registers unpaired after the array mapping; cause not found.
+- The parser misses the clock by 32.3 ps after the ECO (41 endpoints), and
+  by 142.5 ps at placement. The worst paths are the ingress beat to the
+  stage 1 hunt registers and the parse loop into `resume_crc`, whose
+  cells are all SLVT now. Every other unit meets timing.
+- The rtl check reads 8,080 registers as different from the RTL, because
+  synthesis ties off 1,879 RTL registers whose next state is constant and
+  merges 448 equal ones, which leaves their RTL twins unpaired (run record
+  "RTL comparison and dropped registers"). Keeping them in synthesis passes
+  the check but adds 12,744 cells, so the RTL is to lose them instead.
 - Clock skew between gated branches: 74 ps at SS and 45 ps at FF against
-  the plan's 60 and 40 ps (own check; plan section 5.1).
+  the plan's 60 and 40 ps (own check on the frozen RTL's route; plan
+  section 5.1).
+- The bench takes 49.8 s at -O0 for its 12 runs, over the 40 s aimed at;
+  no check was cut to reach it.
 - Cell count is 23% over the planned 49,000, mostly in the parser. The
   locked limits give a planned size of 98,000 cells, twice the
   specification's 49,000 (listed in `signoff/pending`).
 - The derived platform keeps V9 and Pad above M7; the router needs a
   declared default via on V9 (flow/route_prepare.tcl), which is never placed.
-- The scan port and SRAM clock buffers are named plainly at their source
-  now (after the routed run, which got the same names from the ECO stage),
-  so the next run starts again from placement.
