@@ -44,6 +44,8 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-23  frozen RTL, registers mapped     detailed     -166      -24.7      --      --        --     19,806 um2
                first (trial), 3 threads         placement                                                  placed, 54%,
                                                                                                            73,096 cells
+   2026-12-23  route with the threshold-       final,       -32       -0.37      +2.2    0         0      10,282 um2,
+               voltage ECO (7ca0f76)            sign-off                          ps                       71,661 cells
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -51,6 +53,7 @@ placement of the full netlist", "Trial route of the full netlist",
 "Placement after the first retiming", "First route of the retimed netlist",
 "RTL freeze", "RTL comparison and register array names", "ECO trial on the
 first route", "Route of the frozen RTL" and "RTL comparison and dropped
-registers". The figures
+registers", "Static IR drop with the corrected bump map" and "Route with
+the threshold-voltage ECO". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
