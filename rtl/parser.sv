@@ -1510,22 +1510,38 @@ module parser #(
 
   // Link header positions from the bytes taken (k), as one-hot selects
   logic [9:1]  link_k;
-  logic        link_crc_ok;
   logic [15:0] hunt_link;
   logic [15:0] hunt_length;
 
   always_comb begin
     link_k      = res_k;
-    link_crc_ok = 1'b0;
     hunt_link   = '0;
     hunt_length = '0;
     for (int k = 1; k <= 9; k++) begin
-      link_crc_ok      = link_crc_ok | (link_k[k] && crc_equal[9-k]);
-      hunt_link[10-k]  = link_k[k] && present[10-k];
+      hunt_link[10-k] = link_k[k] && present[10-k];
     end
     hunt_length[2] = link_k[1] && present[2];
     hunt_length[1] = link_k[2] && present[1];
   end
+
+  // CRC check of the unit ending in the beat
+  // The check position is decoded from registers alone: 9 - k for a link
+  // header, blk - 1 for a data block. The block position is decoded from the
+  // half's own bits and not from src_field, because the rtl check compares
+  // next states without the invariant between the two.
+  logic [15:0] crc_hot;
+  logic        crc_ok;
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      crc_hot[q] = !res_header && (resume_act[7:4] == 4'((q + 1) % 16));
+    end
+    for (int k = 1; k <= 9; k++) begin
+      crc_hot[9-k] = crc_hot[9-k] || (res_header && link_k[k]);
+    end
+  end
+
+  assign crc_ok = (crc_hot & crc_equal) != 16'h0000;
 
   logic [15:0] dr_node;
   logic [15:0] dr_hunt_node;
@@ -1539,280 +1555,334 @@ module parser #(
   logic [7:0]  dr_fc;
   logic [7:0]  dr_detail;
 
-  always_comb begin
-    // Each state uses only some fields of its view of the half
-    // verilator lint_off UNUSEDSIGNAL
-    link_half_t  link;
-    data_half_t  data;
-    // verilator lint_on UNUSEDSIGNAL
-    data_half_t  next_data;
-    link_half_t  next_link;
-    logic [3:0]  k;
-    logic        candidate;
-    logic        error1;
-    logic        error2;
-    logic        length_here;
-    logic        length_bad;
-    logic        done;
-    logic        pass;
-    logic [4:0]  block1;
-    logic [7:0]  data_left;
-    logic [8:0]  remaining;
-    logic [15:0] next_node;
-    logic        at_end;
-    logic [4:0]  hunt_from;
-    logic        dir_now;
-    logic [7:0]  addr_low;
-    logic [7:0]  addr_high;
-    logic [5:0]  block_end;
-    logic [4:0]  block_start;
-    logic        pair_ok;
-    logic        first_block;
-    logic        skipping;
-    logic        block_ok;
-    logic        skip_after;
-    logic [4:0]  next_len;
-    logic [5:0]  second_end;
-    logic [7:0]  data_left_after;
-    logic [15:0] block_node;
-    logic        block_in_beat;
+  // Both outcomes of the CRC check are decoded, and the check selects last
+  // because it is the latest input of the loop.
+  logic [15:0] dr_case_node [2];
+  logic [15:0] dr_case_hunt_node [2];
+  slot_t       dr_case_slot0 [2];
+  slot_t       dr_case_slot1 [2];
+  logic [1:0]  dr_case_end [2];
+  logic [62:0] dr_case_end_act [2];
+  logic        dr_case_end_crc [2];
+  logic [15:0] dr_case_end_final [2];
+  logic [19:0] dr_case_id [2];
+  logic [7:0]  dr_case_fc [2];
+  logic [7:0]  dr_case_detail [2];
 
-    link      = link_half_t'(resume_act);
-    data      = data_half_t'(resume_act);
-    next_data = '0;
-    next_link = '0;
+  for (genvar c = 0; c < 2; c++) begin : g_crc_case
+    localparam bit CRC_OK = c != 0;
 
-    dr_node      = '0;
-    dr_hunt_node = '0;
-    dr_slot0     = SLOT_NONE;
-    dr_slot1     = SLOT_NONE;
-    dr_end       = END_UNIT;
-    dr_end_act   = '0;
-    dr_end_crc   = 1'b0;
-    dr_end_final = resume_final;
+    logic [15:0] out_node;
+    logic [15:0] out_hunt_node;
+    slot_t       out_slot0;
+    slot_t       out_slot1;
+    logic [1:0]  out_end;
+    logic [62:0] out_end_act;
+    logic        out_end_crc;
+    logic [15:0] out_end_final;
+    logic [19:0] out_id;
+    logic [7:0]  out_fc;
+    logic [7:0]  out_detail;
 
-    k               = link.k;
-    candidate       = res_candidate;
-    error1          = 1'b0;
-    error2          = 1'b0;
-    length_here     = k_le2 && unit_present[2];
-    length_bad      = 1'b0;
-    done            = 1'b0;
-    pass            = 1'b0;
-    block1          = link.b1;
-    data_left       = link.dl;
-    remaining       = link.rem - 9'(s2_count);
-    next_node       = rem_node;
-    at_end          = link.rem == 9'(s2_count);
-    hunt_from       = 5'd0;
-    dir_now         = link.dir;
-    addr_low        = link.addr[7:0];
-    addr_high       = link.addr[15:8];
-    block_end       = 6'd0;
-    block_start     = 5'd10 - 5'(k);
-    pair_ok         = 1'b0;
-    first_block     = 1'b0;
-    skipping        = 1'b0;
-    block_ok        = 1'b0;
-    skip_after      = 1'b0;
-    next_len        = 5'd0;
-    second_end      = 6'd0;
-    data_left_after = 8'd0;
+    always_comb begin
+      // Each state uses only some fields of its view of the half
+      // verilator lint_off UNUSEDSIGNAL
+      link_half_t  link;
+      data_half_t  data;
+      // verilator lint_on UNUSEDSIGNAL
+      data_half_t  next_data;
+      link_half_t  next_link;
+      logic [3:0]  k;
+      logic        candidate;
+      logic        error1;
+      logic        error2;
+      logic        length_here;
+      logic        length_bad;
+      logic        done;
+      logic        pass;
+      logic [4:0]  block1;
+      logic [7:0]  data_left;
+      logic [8:0]  remaining;
+      logic [15:0] next_node;
+      logic        at_end;
+      logic [4:0]  hunt_from;
+      logic        dir_now;
+      logic [7:0]  addr_low;
+      logic [7:0]  addr_high;
+      logic [5:0]  block_end;
+      logic [4:0]  block_start;
+      logic        pair_ok;
+      logic        first_block;
+      logic        skipping;
+      logic        block_ok;
+      logic        skip_after;
+      logic [4:0]  next_len;
+      logic [5:0]  second_end;
+      logic [7:0]  data_left_after;
+      logic [15:0] block_node;
+      logic        block_in_beat;
 
-    block_node    = src_field & present[15:0] & {16{!resume_act[8]}};
-    block_in_beat = block_node != 16'h0000;
+      link      = link_half_t'(resume_act);
+      data      = data_half_t'(resume_act);
+      next_data = '0;
+      next_link = '0;
 
-    dr_id     = {data.addr, data.seq};
-    dr_fc     = data.fcx;
-    dr_detail = 8'h00;
+      out_node      = '0;
+      out_hunt_node = '0;
+      out_slot0     = SLOT_NONE;
+      out_slot1     = SLOT_NONE;
+      out_end       = END_UNIT;
+      out_end_act   = '0;
+      out_end_crc   = 1'b0;
+      out_end_final = resume_final;
 
-    if (res_header) begin
-      // Length byte in this beat
-      if (length_here) begin
-        block1     = res_k[1] ? s2_lr_block1[0]    : s2_lr_block1[1];
-        data_left  = res_k[1] ? s2_lr_data_left[0] : s2_lr_data_left[1];
-        remaining  = res_k[1] ? s2_lr_remaining[0] : s2_lr_remaining[1];
-        next_node  = res_k[1] ? s2_lr_next[0]      : s2_lr_next[1];
-        at_end     = res_k[1] ? s2_lr_at_end[0]    : s2_lr_at_end[1];
-        length_bad = res_k[1] ? s2_lr_length_bad[0] : s2_lr_length_bad[1];
-      end else if (!k_le2) begin
-        length_bad = link.b1 == LENGTH_BAD;
-      end
-      error1 = !candidate && res_k[1] && !s2_lead_64;
-      error2 = !candidate && !error1 && length_here && length_bad;
-      done   = unit_present[9];
-      pass   = done && link_crc_ok && !length_bad;
+      k               = link.k;
+      candidate       = res_candidate;
+      error1          = 1'b0;
+      error2          = 1'b0;
+      length_here     = k_le2 && unit_present[2];
+      length_bad      = 1'b0;
+      done            = 1'b0;
+      pass            = 1'b0;
+      block1          = link.b1;
+      data_left       = link.dl;
+      remaining       = link.rem - 9'(s2_count);
+      next_node       = rem_node;
+      at_end          = link.rem == 9'(s2_count);
+      hunt_from       = 5'd0;
+      dir_now         = link.dir;
+      addr_low        = link.addr[7:0];
+      addr_high       = link.addr[15:8];
+      block_end       = 6'd0;
+      block_start     = 5'd10 - 5'(k);
+      pair_ok         = 1'b0;
+      first_block     = 1'b0;
+      skipping        = 1'b0;
+      block_ok        = 1'b0;
+      skip_after      = 1'b0;
+      next_len        = 5'd0;
+      second_end      = 6'd0;
+      data_left_after = 8'd0;
 
-      // Control byte and outstation address
-      if (unit_present[3]) begin
-        dir_now = unit_byte[3][7];
-      end
-      if (unit_present[dir_now ? 4 : 6]) begin
-        addr_low = unit_byte[dir_now ? 4 : 6];
-      end
-      if (unit_present[dir_now ? 5 : 7]) begin
-        addr_high = unit_byte[dir_now ? 5 : 7];
-      end
+      block_node    = src_field & present[15:0] & {16{!resume_act[8]}};
+      block_in_beat = block_node != 16'h0000;
 
-      block_end = 6'd11 - 6'(k) + 6'(block1);
-      pair_ok   = start_crc[block_start] == check[block_end[3:0]];
+      out_id     = {data.addr, data.seq};
+      out_fc     = data.fcx;
+      out_detail = 8'h00;
 
-      if (error1) begin
-        hunt_from = 5'd0;
-      end else if (error2) begin
-        hunt_from = 5'd3 - 5'(k);
-      end else begin
-        hunt_from = 5'd10 - 5'(k);
-      end
-
-      if (error1 || error2 || (done && !pass)) begin
-        if (error1) begin
-          dr_slot0.kind  = EVENT_ERROR;
-          dr_slot0.error = ERR_DNP3_START;
-        end else if (error2) begin
-          dr_slot0.kind  = EVENT_ERROR;
-          dr_slot0.error = ERR_DNP3_LENGTH;
-        end else if (!candidate) begin
-          dr_slot0.kind  = EVENT_ERROR;
-          dr_slot0.error = ERR_LINK_CRC;
-        end
-        dr_hunt_node = error1 ? {15'd0, present[0]} : (error2 ? hunt_length : hunt_link);
-        if (hunt_from >= s2_count) begin
-          dr_end = END_HUNT;
-        end
-      end else if (pass && ((block1 == 5'd0) || (block_end < 6'(s2_count)))) begin
-        // Frame ends in this beat
-        if (block1 == 5'd0) begin
-          dr_slot0.kind = EVENT_OTHER;
-        end else if (!pair_ok) begin
-          dr_slot0.kind  = EVENT_ERROR;
-          dr_slot0.error = ERR_BLOCK_CRC;
-        end else if (fb_cls_out == OP_NONE) begin
-          dr_slot0.kind = EVENT_OTHER;
-        end else begin
-          dr_slot0.kind    = EVENT_RELEASE;
-          dr_slot0.resumed = 1'b1;
-          dr_slot0.op      = fb_cls_out;
-        end
-        dr_node = next_node;
-        if (at_end) begin
-          dr_end = END_IDLE;
-        end
-      end else if (pass) begin
-        // First block runs past the beat
-        next_data.st   = ST_FIRST + 4'(fb_phase_out);
-        next_data.blk  = 5'(6'(block1) + 6'd2 + 6'(block_start) - 6'(s2_count));
-        next_data.dl   = data_left;
-        next_data.cls  = fb_cls_out;
-        next_data.addr = {addr_high, addr_low};
-        next_data.seq  = fb_seq_out;
-        next_data.fcx  = fb_fcx_out;
-        dr_end_act     = 63'(next_data);
-        dr_end_crc     = 1'b1;
-        dr_end_final   = final_from(s2_fcrc, block_start);
-      end else begin
-        // Link header still open
-        next_link.st   = res_candidate ? ST_CANDIDATE : ST_LINK;
-        next_link.k    = k + 4'(s2_count);
-        next_link.dir  = dir_now;
-        next_link.addr = {addr_high, addr_low};
-        next_link.b1   = link.b1;
-        next_link.dl   = link.dl;
-        next_link.rem  = 9'd0;
+      if (res_header) begin
+        // Length byte in this beat
         if (length_here) begin
-          next_link.b1 = length_bad ? LENGTH_BAD : block1;
-          next_link.dl = data_left;
+          block1     = res_k[1] ? s2_lr_block1[0]    : s2_lr_block1[1];
+          data_left  = res_k[1] ? s2_lr_data_left[0] : s2_lr_data_left[1];
+          remaining  = res_k[1] ? s2_lr_remaining[0] : s2_lr_remaining[1];
+          next_node  = res_k[1] ? s2_lr_next[0]      : s2_lr_next[1];
+          at_end     = res_k[1] ? s2_lr_at_end[0]    : s2_lr_at_end[1];
+          length_bad = res_k[1] ? s2_lr_length_bad[0] : s2_lr_length_bad[1];
+        end else if (!k_le2) begin
+          length_bad = link.b1 == LENGTH_BAD;
         end
-        if (length_here || !k_le2) begin
-          next_link.rem = remaining;
+        error1 = !candidate && res_k[1] && !s2_lead_64;
+        error2 = !candidate && !error1 && length_here && length_bad;
+        done   = unit_present[9];
+        pass   = done && CRC_OK && !length_bad;
+
+        // Control byte and outstation address
+        if (unit_present[3]) begin
+          dir_now = unit_byte[3][7];
         end
-        dr_end_act = 63'(next_link);
-        dr_end_crc = 1'b1;
-        dr_end_final = resume_final;
-      end
+        if (unit_present[dir_now ? 4 : 6]) begin
+          addr_low = unit_byte[dir_now ? 4 : 6];
+        end
+        if (unit_present[dir_now ? 5 : 7]) begin
+          addr_high = unit_byte[dir_now ? 5 : 7];
+        end
 
-      dr_id     = {addr_high, addr_low, fb_seq_out};
-      dr_fc     = (fb_cls_out == OP_LOOKUP) ? 8'h81 : fb_fcx_out;
-      dr_detail = (fb_cls_out == OP_LOOKUP) ? fb_fcx_out : 8'h00;
+        block_end = 6'd11 - 6'(k) + 6'(block1);
+        pair_ok   = start_crc[block_start] == check[block_end[3:0]];
 
-    end else if (res_data) begin
-      // Data blocks
-      first_block = res_first;
-      skipping    = res_skip;
-      block_end   = 6'(data.blk) - 6'd1;
-      block_ok    = crc_equal[block_end[3:0]];
+        if (error1) begin
+          hunt_from = 5'd0;
+        end else if (error2) begin
+          hunt_from = 5'd3 - 5'(k);
+        end else begin
+          hunt_from = 5'd10 - 5'(k);
+        end
 
-      next_len        = (data.dl > 8'd16) ? 5'd18 : (data.dl[4:0] + 5'd2);
-      data_left_after = (data.dl > 8'd16) ? (data.dl - 8'd16) : 8'd0;
-      second_end      = block_end + 6'(next_len);
-      skip_after      = skipping || !block_ok;
-      pair_ok         = start_crc[5'(block_end) + 5'd1] == check[second_end[3:0]];
+        if (error1 || error2 || (done && !pass)) begin
+          if (error1) begin
+            out_slot0.kind  = EVENT_ERROR;
+            out_slot0.error = ERR_DNP3_START;
+          end else if (error2) begin
+            out_slot0.kind  = EVENT_ERROR;
+            out_slot0.error = ERR_DNP3_LENGTH;
+          end else if (!candidate) begin
+            out_slot0.kind  = EVENT_ERROR;
+            out_slot0.error = ERR_LINK_CRC;
+          end
+          out_hunt_node = error1 ? {15'd0, present[0]} : (error2 ? hunt_length : hunt_link);
+          if (hunt_from >= s2_count) begin
+            out_end = END_HUNT;
+          end
+        end else if (pass && ((block1 == 5'd0) || (block_end < 6'(s2_count)))) begin
+          // Frame ends in this beat
+          if (block1 == 5'd0) begin
+            out_slot0.kind = EVENT_OTHER;
+          end else if (!pair_ok) begin
+            out_slot0.kind  = EVENT_ERROR;
+            out_slot0.error = ERR_BLOCK_CRC;
+          end else if (fb_cls_out == OP_NONE) begin
+            out_slot0.kind = EVENT_OTHER;
+          end else begin
+            out_slot0.kind    = EVENT_RELEASE;
+            out_slot0.resumed = 1'b1;
+            out_slot0.op      = fb_cls_out;
+          end
+          out_node = next_node;
+          if (at_end) begin
+            out_end = END_IDLE;
+          end
+        end else if (pass) begin
+          // First block runs past the beat
+          next_data.st   = ST_FIRST + 4'(fb_phase_out);
+          next_data.blk  = 5'(6'(block1) + 6'd2 + 6'(block_start) - 6'(s2_count));
+          next_data.dl   = data_left;
+          next_data.cls  = fb_cls_out;
+          next_data.addr = {addr_high, addr_low};
+          next_data.seq  = fb_seq_out;
+          next_data.fcx  = fb_fcx_out;
+          out_end_act     = 63'(next_data);
+          out_end_crc     = 1'b1;
+          out_end_final   = final_from(s2_fcrc, block_start);
+        end else begin
+          // Link header still open
+          next_link.st   = res_candidate ? ST_CANDIDATE : ST_LINK;
+          next_link.k    = k + 4'(s2_count);
+          next_link.dir  = dir_now;
+          next_link.addr = {addr_high, addr_low};
+          next_link.b1   = link.b1;
+          next_link.dl   = link.dl;
+          next_link.rem  = 9'd0;
+          if (length_here) begin
+            next_link.b1 = length_bad ? LENGTH_BAD : block1;
+            next_link.dl = data_left;
+          end
+          if (length_here || !k_le2) begin
+            next_link.rem = remaining;
+          end
+          out_end_act = 63'(next_link);
+          out_end_crc = 1'b1;
+          out_end_final = resume_final;
+        end
 
-      if (block_in_beat || (data.blk == 5'(s2_count))) begin
-        if (!skipping) begin
-          if (!block_ok) begin
-            dr_slot0.kind  = EVENT_ERROR;
-            dr_slot0.error = ERR_BLOCK_CRC;
-          end else if (first_block) begin
-            if (fb_cls_out == OP_NONE) begin
-              dr_slot0.kind = EVENT_OTHER;
-            end else begin
-              dr_slot0.kind    = EVENT_RELEASE;
-              dr_slot0.resumed = 1'b1;
-              dr_slot0.op      = fb_cls_out;
+        out_id     = {addr_high, addr_low, fb_seq_out};
+        out_fc     = (fb_cls_out == OP_LOOKUP) ? 8'h81 : fb_fcx_out;
+        out_detail = (fb_cls_out == OP_LOOKUP) ? fb_fcx_out : 8'h00;
+
+      end else if (res_data) begin
+        // Data blocks
+        first_block = res_first;
+        skipping    = res_skip;
+        block_end   = 6'(data.blk) - 6'd1;
+        block_ok    = CRC_OK;
+
+        next_len        = (data.dl > 8'd16) ? 5'd18 : (data.dl[4:0] + 5'd2);
+        data_left_after = (data.dl > 8'd16) ? (data.dl - 8'd16) : 8'd0;
+        second_end      = block_end + 6'(next_len);
+        skip_after      = skipping || !block_ok;
+        pair_ok         = start_crc[5'(block_end) + 5'd1] == check[second_end[3:0]];
+
+        if (block_in_beat || (data.blk == 5'(s2_count))) begin
+          if (!skipping) begin
+            if (!block_ok) begin
+              out_slot0.kind  = EVENT_ERROR;
+              out_slot0.error = ERR_BLOCK_CRC;
+            end else if (first_block) begin
+              if (fb_cls_out == OP_NONE) begin
+                out_slot0.kind = EVENT_OTHER;
+              end else begin
+                out_slot0.kind    = EVENT_RELEASE;
+                out_slot0.resumed = 1'b1;
+                out_slot0.op      = fb_cls_out;
+              end
             end
           end
-        end
-        if (data.dl == 8'd0) begin
-          if (block_in_beat) begin
-            dr_node = block_node;
+          if (data.dl == 8'd0) begin
+            if (block_in_beat) begin
+              out_node = block_node;
+            end else begin
+              out_end = END_IDLE;
+            end
+          end else if (second_end < 6'(s2_count)) begin
+            if (!skip_after && !pair_ok) begin
+              out_slot1.kind  = EVENT_ERROR;
+              out_slot1.error = ERR_BLOCK_CRC;
+            end
+            if (second_end + 6'd1 < 6'(s2_count)) begin
+              out_node = onehot16(5'(second_end + 6'd1));
+            end else begin
+              out_end = END_IDLE;
+            end
           end else begin
-            dr_end = END_IDLE;
-          end
-        end else if (second_end < 6'(s2_count)) begin
-          if (!skip_after && !pair_ok) begin
-            dr_slot1.kind  = EVENT_ERROR;
-            dr_slot1.error = ERR_BLOCK_CRC;
-          end
-          if (second_end + 6'd1 < 6'(s2_count)) begin
-            dr_node = onehot16(5'(second_end + 6'd1));
-          end else begin
-            dr_end = END_IDLE;
+            // Next block runs past the beat
+            next_data.st  = skip_after ? ST_SKIP : ST_LATER;
+            next_data.blk = 5'(second_end + 6'd1 - 6'(s2_count));
+            next_data.dl  = data_left_after;
+            out_end_act    = 63'(next_data);
+            out_end_crc    = !skip_after;
+            out_end_final  = final_from(s2_fcrc, 5'(block_end) + 5'd1);
           end
         end else begin
-          // Next block runs past the beat
-          next_data.st  = skip_after ? ST_SKIP : ST_LATER;
-          next_data.blk = 5'(second_end + 6'd1 - 6'(s2_count));
-          next_data.dl  = data_left_after;
-          dr_end_act    = 63'(next_data);
-          dr_end_crc    = !skip_after;
-          dr_end_final  = final_from(s2_fcrc, 5'(block_end) + 5'd1);
+          next_data     = data;
+          next_data.blk = data.blk - 5'(s2_count);
+          next_data.crc = 16'h0000;
+          if (first_block) begin
+            next_data.st  = ST_FIRST + 4'(fb_phase_out);
+            next_data.cls = fb_cls_out;
+            next_data.seq = fb_seq_out;
+            next_data.fcx = fb_fcx_out;
+          end
+          out_end_act = 63'(next_data);
+          out_end_crc = !skipping;
+          out_end_final = resume_final;
         end
+
+        out_id     = {data.addr, fb_seq_out};
+        out_fc     = (fb_cls_out == OP_LOOKUP) ? 8'h81 : fb_fcx_out;
+        out_detail = (fb_cls_out == OP_LOOKUP) ? fb_fcx_out : 8'h00;
+
       end else begin
-        next_data     = data;
-        next_data.blk = data.blk - 5'(s2_count);
-        next_data.crc = 16'h0000;
-        if (first_block) begin
-          next_data.st  = ST_FIRST + 4'(fb_phase_out);
-          next_data.cls = fb_cls_out;
-          next_data.seq = fb_seq_out;
-          next_data.fcx = fb_fcx_out;
-        end
-        dr_end_act = 63'(next_data);
-        dr_end_crc = !skipping;
-        dr_end_final = resume_final;
+        // Frame boundary or hunt
+        out_node[0]      = !res_hunt;
+        out_hunt_node[0] = res_hunt;
       end
-
-      dr_id     = {data.addr, fb_seq_out};
-      dr_fc     = (fb_cls_out == OP_LOOKUP) ? 8'h81 : fb_fcx_out;
-      dr_detail = (fb_cls_out == OP_LOOKUP) ? fb_fcx_out : 8'h00;
-
-    end else begin
-      // Frame boundary or hunt
-      dr_node[0]      = !res_hunt;
-      dr_hunt_node[0] = res_hunt;
     end
+
+    assign dr_case_node[c]         = out_node;
+    assign dr_case_hunt_node[c]    = out_hunt_node;
+    assign dr_case_slot0[c]        = out_slot0;
+    assign dr_case_slot1[c]        = out_slot1;
+    assign dr_case_end[c]          = out_end;
+    assign dr_case_end_act[c]      = out_end_act;
+    assign dr_case_end_crc[c]      = out_end_crc;
+    assign dr_case_end_final[c]    = out_end_final;
+    assign dr_case_id[c]           = out_id;
+    assign dr_case_fc[c]           = out_fc;
+    assign dr_case_detail[c]       = out_detail;
   end
+
+  assign dr_node      = crc_ok ? dr_case_node[1]        : dr_case_node[0];
+  assign dr_hunt_node = crc_ok ? dr_case_hunt_node[1]   : dr_case_hunt_node[0];
+  assign dr_slot0     = crc_ok ? dr_case_slot0[1]       : dr_case_slot0[0];
+  assign dr_slot1     = crc_ok ? dr_case_slot1[1]       : dr_case_slot1[0];
+  assign dr_end       = crc_ok ? dr_case_end[1]         : dr_case_end[0];
+  assign dr_end_act   = crc_ok ? dr_case_end_act[1]     : dr_case_end_act[0];
+  assign dr_end_crc   = crc_ok ? dr_case_end_crc[1]     : dr_case_end_crc[0];
+  assign dr_end_final = crc_ok ? dr_case_end_final[1]   : dr_case_end_final[0];
+  assign dr_id        = crc_ok ? dr_case_id[1]          : dr_case_id[0];
+  assign dr_fc        = crc_ok ? dr_case_fc[1]          : dr_case_fc[0];
+  assign dr_detail    = crc_ok ? dr_case_detail[1]      : dr_case_detail[0];
 
   // ==========================================================================
   // Stage 3: Modbus message carried into the beat
