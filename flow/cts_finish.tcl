@@ -6,6 +6,96 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Wide leaf nets
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters sinks only on nets of more than 200 flops. On the
+# smaller gated branches (parser r3 and hold, ingress head and tail, context
+# entries) a leaf buffer sits on a branch point of the H-tree, up to 35 um from
+# its flops, and the flops are bounded by count alone. One BUFx24 on 14 flops
+# over 70 x 51 um gave 87 ps of clock pin slew at TT against the 60 ps limit.
+# Every leaf net that spans more than 40 um (half perimeter, with its buffer)
+# is cut into groups of flops by halving along the longer side. The leaf
+# buffer moves to the centre of the first group, with the tree's dummy loads
+# (clkload), and each other group gets a copy of the buffer at its centre,
+# fed from the same upper net, so that no flop moves down a level.
+set leaf_limit [expr {40 * $dbu}]
+
+proc split_sinks {sinks limit} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $limit} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= $leaf_limit} continue
+  set sinks {}
+  set dummies {}
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} { lappend dummies $inst; continue }
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set flops_only 0; break }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$flops_only || ![llength $sinks]} continue
+  lappend wide_leaves [list $driver $dummies [split_sinks $sinks $leaf_limit]]
+}
+
+set split_count 0
+foreach entry $wide_leaves {
+  lassign $entry driver dummies groups
+  set leaf_buffer [$driver getInst]
+  set master      [$leaf_buffer getMaster]
+  set leaf_net    [$driver getNet]
+  set upper_net   [[$leaf_buffer findITerm A] getNet]
+  set box [$leaf_net getTermBBox]
+  set old_span [expr {double([$box dx] + [$box dy]) / $dbu}]
+
+  set first 1
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])) - [$master getWidth] / 2}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])) - [$master getHeight] / 2}]
+    if {$first} {
+      $leaf_buffer setLocation $x $y
+      foreach dummy $dummies { $dummy setLocation $x $y }
+      set first 0
+      continue
+    }
+    incr split_count
+    set buffer [odb::dbInst_create $block $master clkbuf_split_$split_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_split_$split_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set box [$leaf_net getTermBBox]
+  puts [format "tpe clock tree: %s from %.1f to %.1f um in %d groups" [$leaf_net getName] $old_span \
+    [expr {double([$box dx] + [$box dy]) / $dbu}] [llength $groups]]
+}
+puts "tpe clock tree: [llength $wide_leaves] wide leaf nets, $split_count buffers added"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins one level above the register leaves
 # ----------------------------------------------------------------------------
 
