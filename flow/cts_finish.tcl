@@ -90,8 +90,8 @@ foreach entry $wide_leaves {
     }
   }
   set box [$leaf_net getTermBBox]
-  puts [format "tpe clock tree: %s from %.1f to %.1f um in %d groups" [$leaf_net getName] $old_span \
-    [expr {double([$box dx] + [$box dy]) / $dbu}] [llength $groups]]
+  puts [format "tpe clock tree: %s over %.1f um, %d groups, %.1f um left on the leaf buffer" [$leaf_net getName] \
+    $old_span [llength $groups] [expr {double([$box dx] + [$box dy]) / $dbu}]]
 }
 puts "tpe clock tree: [llength $wide_leaves] wide leaf nets, $split_count buffers added"
 
@@ -170,6 +170,71 @@ foreach entry $::tpe_sram_clocks {
     [[$upper_buffer getMaster] getName] [expr {double($best) / $dbu}] [$nearest getName]]
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Late clock gates one level up
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the gated branches against each other with whole
+# delay buffers of about 25 ps. The function-code allow gates and the timeout
+# gates came out one step late, 12 to 14 ps after the latest ungated flop at
+# SS, and set the skew. A gate whose flops arrive more than 10 ps after the
+# ungated ones is fed from the net one level up the tree. The early parser
+# gates are left alone, because the parse loop gains from them.
+proc branch_flops {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops "[[$iterm getInst] getName]/CLK"
+      } elseif {[regexp {^BUF} $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $flops
+}
+
+proc latest_arrival {pins} {
+  set late 0
+  foreach pin $pins { set late [expr {max($late, [get_property [sta::find_pin $pin] arrival_max_rise])}] }
+  return $late
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ungated_late [latest_arrival [branch_flops [[$block findBTerm core_clk] getNet]]]
+
+set late_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gate_late [latest_arrival [branch_flops [[$inst findITerm GCLK] getNet]]]
+  if {$gate_late > $ungated_late + 10} { lappend late_gates [list $inst $gate_late] }
+}
+
+foreach entry $late_gates {
+  lassign $entry gate gate_late
+  set clock_pin [$gate findITerm CLK]
+  set tree_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$tree_buffer getMaster] getName]]} continue
+  set upper_net [[$tree_buffer findITerm A] getNet]
+  set tree_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  puts [format "tpe clock tree: %s from %s to %s, latest flop %.1f ps against %.1f ungated" \
+    [$gate getName] [$tree_buffer getName] [$upper_net getName] $gate_late $ungated_late]
+  if {[llength [$tree_net getITerms]] == 1} {
+    puts "tpe clock tree: [$tree_buffer getName] left without loads, removed"
+    odb::dbInst_destroy $tree_buffer
+    odb::dbNet_destroy $tree_net
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
