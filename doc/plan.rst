@@ -749,6 +749,19 @@ for wire delay, which does not scale. The limits hold for ``apb_clk`` as
 well. SRAM clock pins are hung early on purpose (finding R12), so their
 arrivals are reported but not limited.
 
+Clock pin slew at TT is held under 60 ps at every flop. The tree builder
+clusters sinks under leaf buffers only on clock nets of more than 200 flops,
+so the leaves of the smaller gated branches are bounded by count alone, and
+their buffers sit on the branch points of the H-tree. After the tree, every
+leaf net of a branch of 200 flops or fewer that spans more than 40 um, with
+its buffer, is cut into groups of at most 40 um. The leaf buffer moves to
+the centre of the first group, and each other group gets a copy of the leaf
+buffer fed from the same upper net, so that every flop keeps its tree level.
+The leaves of the large branches are left as built, because copies there
+load the upper nets of the parse loop's registers. The worst leaf then
+reads under 50 ps at TT with global-route parasitics, which keeps 10 ps for
+the routed wires.
+
 The tree builder balances each gated branch on its own but not the branches
 against each other. On the first route's tree, the flops behind one clock
 gate arrived within 6 ps of each other at SS, while the branch means spread
@@ -757,8 +770,12 @@ words), as the table below gives, which is the 87 ps of skew that the clock
 tree check reported. The worst path of the parse loop started at a stage 2
 flop and ended at an ungated one, so the early stage 2 branch gave it about
 40 ps. Balancing the branches by delay at the early gates would take that
-away, so the branches are left as built and the skew limit stands as a
-miss. The same spread costs hold buffers where a scan chain, which is
+away, so the early branches are left as built. The late end is set by the
+function-code allow gates and the timeout gates, which the tree builder
+hangs one delay buffer (about 25 ps) later than the ungated registers. Fed
+one tree level higher, they bring the skew of the revised RTL's tree from
+66 to 51 ps at SS without moving the parser's branches. That move is not yet
+part of the flow, so the skew limit stands as a miss. The same spread costs hold buffers where a scan chain, which is
 stitched by location, passes from an early branch to a late one.
 
 .. table:: Arrival by branch, first route, SS

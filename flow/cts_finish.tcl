@@ -6,19 +6,44 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Wide leaf nets
+# Wide leaf nets of small branches
 # ----------------------------------------------------------------------------
+
+# Flop clock pins under a clock net, through buffers. Clock gates end the
+# search, since their flops are another branch.
+proc branch_flops {root} {
+  set flops {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      } elseif {[regexp {^BUF} $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $flops
+}
 
 # The tree builder clusters sinks only on nets of more than 200 flops. On the
 # smaller gated branches (parser r3 and hold, ingress head and tail, context
 # entries) a leaf buffer sits on a branch point of the H-tree, up to 35 um from
 # its flops, and the flops are bounded by count alone. One BUFx24 on 14 flops
 # over 70 x 51 um gave 87 ps of clock pin slew at TT against the 60 ps limit.
-# Every leaf net that spans more than 40 um (half perimeter, with its buffer)
-# is cut into groups of flops by halving along the longer side. The leaf
-# buffer moves to the centre of the first group, with the tree's dummy loads
-# (clkload), and each other group gets a copy of the buffer at its centre,
-# fed from the same upper net, so that no flop moves down a level.
+# In branches of 200 flops or fewer, every leaf net that spans more than 40 um
+# (half perimeter, with its buffer) is cut into groups of flops by halving
+# along the longer side. The leaf buffer moves to the centre of the first
+# group, with the tree's dummy loads (clkload), and each other group gets a
+# copy of the buffer at its centre, fed from the same upper net, so that no
+# flop moves down a level. The clustered leaves of the large branches are left
+# alone. Copies there loaded the upper nets of the parse loop's registers and
+# cost its worst path 11 ps.
 set leaf_limit [expr {40 * $dbu}]
 
 proc split_sinks {sinks limit} {
@@ -33,25 +58,35 @@ proc split_sinks {sinks limit} {
                  [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+set branch_roots [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] eq "CLOCK" ? [$bterm getNet] : [continue]}
+}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend branch_roots [[$inst findITerm GCLK] getNet] }
+}
+set small_leaves {}
+foreach root $branch_roots {
+  set flops [branch_flops $root]
+  if {[llength $flops] > 200} continue
+  foreach iterm $flops { dict set small_leaves [[$iterm getNet] getName] 1 }
+}
+
 set wide_leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+foreach name [dict keys $small_leaves] {
+  set net [$block findNet $name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] <= $leaf_limit} continue
   set sinks {}
   set dummies {}
-  set flops_only 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match clkload* [$inst getName]]} { lappend dummies $inst; continue }
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set flops_only 0; break }
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
-  if {!$flops_only || ![llength $sinks]} continue
   lappend wide_leaves [list $driver $dummies [split_sinks $sinks $leaf_limit]]
 }
 
@@ -170,71 +205,6 @@ foreach entry $::tpe_sram_clocks {
     [[$upper_buffer getMaster] getName] [expr {double($best) / $dbu}] [$nearest getName]]
 }
 global_connect
-
-# ----------------------------------------------------------------------------
-# Late clock gates one level up
-# ----------------------------------------------------------------------------
-
-# The tree builder balances the gated branches against each other with whole
-# delay buffers of about 25 ps. The function-code allow gates and the timeout
-# gates came out one step late, 12 to 14 ps after the latest ungated flop at
-# SS, and set the skew. A gate whose flops arrive more than 10 ps after the
-# ungated ones is fed from the net one level up the tree. The early parser
-# gates are left alone, because the parse loop gains from them.
-proc branch_flops {net} {
-  set flops {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend flops "[[$iterm getInst] getName]/CLK"
-      } elseif {[regexp {^BUF} $master]} {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend nets $output }
-      }
-    }
-  }
-  return $flops
-}
-
-proc latest_arrival {pins} {
-  set late 0
-  foreach pin $pins { set late [expr {max($late, [get_property [sta::find_pin $pin] arrival_max_rise])}] }
-  return $late
-}
-
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-set ungated_late [latest_arrival [branch_flops [[$block findBTerm core_clk] getNet]]]
-
-set late_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gate_late [latest_arrival [branch_flops [[$inst findITerm GCLK] getNet]]]
-  if {$gate_late > $ungated_late + 10} { lappend late_gates [list $inst $gate_late] }
-}
-
-foreach entry $late_gates {
-  lassign $entry gate gate_late
-  set clock_pin [$gate findITerm CLK]
-  set tree_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {![regexp {^BUF} [[$tree_buffer getMaster] getName]]} continue
-  set upper_net [[$tree_buffer findITerm A] getNet]
-  set tree_net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  puts [format "tpe clock tree: %s from %s to %s, latest flop %.1f ps against %.1f ungated" \
-    [$gate getName] [$tree_buffer getName] [$upper_net getName] $gate_late $ungated_late]
-  if {[llength [$tree_net getITerms]] == 1} {
-    puts "tpe clock tree: [$tree_buffer getName] left without loads, removed"
-    odb::dbInst_destroy $tree_buffer
-    odb::dbNet_destroy $tree_net
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

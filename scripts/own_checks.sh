@@ -76,6 +76,8 @@ run clock_tree_ss "^PASS core_clk" \
   env TPE_ODB="$results/4_cts.odb" TPE_CORNER=SS openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
 run clock_tree_ff "^PASS core_clk" \
   env TPE_ODB="$results/4_cts.odb" TPE_CORNER=FF openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
+run clock_leaves "^PASS clock leaves" \
+  env TPE_ODB="$results/5_1_grt.odb" TPE_ROUTE=1 openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_leaves.tcl
 run vt_share "^PASS" \
   python3 scripts/check_vt_share.py "$netlist"
 run gds_layers "^PASS" \
