@@ -153,4 +153,8 @@ alone before it can go in.
 Detailed routing, extraction and sign-off were not run, so the clock pin
 slew with routed parasitics is open. The change was judged at the tree step
 and at global route only. The gate move of section 4 was measured on the
-last route's tree before repair and never ran through the flow.
+last route's tree before repair and never ran through the flow. The run of
+the change still held the gate section of section 4, which moved no gate.
+It was then taken out of ``flow/cts_finish.tcl`` without a rerun, so the
+committed script differs from the one run by that section and the title
+line, and the next build reruns the tree step.
