@@ -20,7 +20,7 @@ worst.
 The worst path starts at ``src_state[4]`` (``ST_LINK``). The cells were
 matched to the RTL by the registers in their input cones. The first three
 form ``res_header`` and its buffers, the next three the check position
-``crc_hot`` and ``crc_ok``, and the four OR cells from 633 ps the test of
+``crc_hot`` and ``crc_ok``, and the four OR cells after 633 ps the test of
 the first node ``has_node1``, which is buffered to 24 loads and selects the
 next half::
 
@@ -126,7 +126,7 @@ and whose GDS is the last route's::
 
     signoff run build/so-rtl.toml --only rtl --out build/so-rtl -j 2
 
-The bench ran on the same RTL::
+The bench was started on the same RTL::
 
     signoff run signoff/tpe.toml --only lock,design,bench --out build/so-bench -j 2
 
@@ -137,9 +137,19 @@ The table lists the results.
    ===================================  ==========  ===========================
    Check                                Result      Time and figures
    ===================================  ==========  ===========================
-   rtl, steps 1 and 2                   RTL_RESULT
-   bench, steps 1 and 2                 BENCH_RESULT
+   rtl, steps 1 and 2                   PASS        792 s, 7 of 7 items
+   bench, steps 1 and 2                 not ended   compile still running
+                                                    after 38 min
    ===================================  ==========  ===========================
+
+The rtl check passed, with 460 of 32,436 compare points resting on the
+random runs::
+
+    PASS  rtl          7 of 7 items passed, 792 s
+
+The bench passed its lock and design items, and its compile had not ended
+when this record was committed, so the RTL of the steps has no bench
+result.
 
 5 Open points
 -------------
@@ -149,5 +159,6 @@ The table lists the results.
   ``next_act``, which would not load the late bits, was not placed.
 - No variant was placed more than once, so placement noise was not
   measured for these netlists.
-- The bench and the rtl check were not run on step 1 alone or step 2 alone.
-  Clock tree, route and sign-off were not run on any step.
+- The bench of both steps has no result. The bench and the rtl check were
+  not run on step 1 alone or step 2 alone.
+- Clock tree, route and sign-off were not run on any step.
