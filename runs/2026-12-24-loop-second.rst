@@ -138,8 +138,8 @@ The table lists the results.
    Check                                Result      Time and figures
    ===================================  ==========  ===========================
    rtl, steps 1 and 2                   PASS        792 s, 7 of 7 items
-   bench, steps 1 and 2                 not ended   compile still running
-                                                    after 38 min
+   bench, steps 1 and 2                 PASS        2,315 s, 16 of 16 runs,
+                                                    latency 9 cycles
    ===================================  ==========  ===========================
 
 The rtl check passed, with 460 of 32,436 compare points resting on the
@@ -147,9 +147,10 @@ random runs::
 
     PASS  rtl          7 of 7 items passed, 792 s
 
-The bench passed its lock and design items, and its compile had not ended
-when this record was committed, so the RTL of the steps has no bench
-result.
+The bench passed with the same throughput as before (997 beats and 467
+table operations per thousand cycles)::
+
+    PASS  bench        16 of 16 items passed, 2315 s
 
 5 Open points
 -------------
@@ -159,6 +160,6 @@ result.
   ``next_act``, which would not load the late bits, was not placed.
 - No variant was placed more than once, so placement noise was not
   measured for these netlists.
-- The bench of both steps has no result. The bench and the rtl check were
-  not run on step 1 alone or step 2 alone.
+- The bench and the rtl check were not run on step 1 alone or step 2
+  alone.
 - Clock tree, route and sign-off were not run on any step.
