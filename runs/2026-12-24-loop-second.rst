@@ -147,8 +147,8 @@ random runs::
 
     PASS  rtl          7 of 7 items passed, 792 s
 
-The bench passed with the same throughput as before (997 beats and 467
-table operations per thousand cycles)::
+The bench passed, with 997 beats and 467 table operations per thousand
+cycles and a latency of 9 cycles::
 
     PASS  bench        16 of 16 items passed, 2315 s
 
