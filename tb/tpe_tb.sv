@@ -1641,15 +1641,19 @@ module tpe_tb;
     wait (branch_done);
   endtask
 
-  task automatic core_reset_in_access(bit write, int delay);
+  // A read is hit with beats in the counter, so that a value sampled after
+  // the reset would show. The beats are sent by the step before it, while
+  // its last two register accesses run.
+  task automatic core_reset_in_access(bit write, int delay, bit read_next);
     bit [31:0] value;
     bit        error;
     bit        aborted;
     longint    beats_before;
 
     if (!write) begin
-      send(300, 1'b0, junk_bytes(20));
       wait_idle(20);
+      if (model.count[CNT_BEATS] == 0)
+        fail($sformatf("no beats counted before the counter read hit at %0d", delay));
     end
     beats_before = model.count[CNT_BEATS];
     branch_done = 1'b0;
@@ -1685,6 +1689,8 @@ module tpe_tb;
     wait_core_ready();
     reg_expect(REG_TIMEOUT_MODBUS, TIMEOUT_DEFAULT);
     reg_expect(REG_COUNTERS, model.count[CNT_BEATS]);
+    if (read_next)
+      send(300, 1'b0, junk_bytes(20));
     reg_write(REG_TIME_SHIFT, delay % 13);
     reg_expect(REG_TIME_SHIFT, delay % 13);
   endtask
@@ -1753,9 +1759,9 @@ module tpe_tb;
     $display("handshake: register write %0d core cycles, counter read %0d", write_length, read_length);
 
     for (int delay = 0; delay <= write_length + 2; delay++)
-      core_reset_in_access(1'b1, delay);
+      core_reset_in_access(1'b1, delay, delay == write_length + 2);
     for (int delay = 0; delay <= read_length + 2; delay++)
-      core_reset_in_access(1'b0, delay);
+      core_reset_in_access(1'b0, delay, delay < read_length + 2);
     $display("handshake: %0d accesses ended with apb_pslverr, %0d completed", handshake_errors, handshake_completions);
     if (handshake_errors == 0 || handshake_completions == 0)
       fail("core reset never met both outcomes of an access");
