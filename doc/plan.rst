@@ -1010,37 +1010,38 @@ a cycle under traffic costs up to twice an idle one. The bench sets no build
 option. Run times are taken from the unoptimized build, which is the
 Verilator command of the sign-off bench check compiled with
 ``OPT_FAST=-O0 OPT_GLOBAL=-O0``, with each run started alone as
-``bench +test=NAME +seed=1 +period_ns=1.111``. The table below gives each run
-at commits b5966ae (before) and dd24eaf of the bench, in cycles and as the
-median of five runs of each build on a shared machine (run 2026-12-24 bench
-length).
+``bench +test=NAME +seed=1 +period_ns=1.111``. The builds before and after a
+change are run in turn, run by run, five times, because the load of the
+shared machine changes within minutes. The table below gives each run at
+commits e4157e0 (before) and 766c9c6 of the bench, in cycles and as the
+median of the five times of each build.
 
 .. table:: Run length
 
    ===============  =============  =======  ========  ====
    Run              Cycles before  Cycles   s before  s
    ===============  =============  =======  ========  ====
-   workload                34,613   22,453       9.2   6.1
-   latency                  6,233    4,118       1.3   0.9
-   reset_core               8,681    5,855       2.9   1.7
-   reset_apb                9,699    5,243       3.1   1.8
-   reset_both               8,996    6,125       3.1   1.9
-   reset_handshake         72,102   70,248      11.5  12.0
-   stalls                  20,977    9,600       4.5   2.1
-   fill                    42,102   34,739       7.6   6.3
-   aging                   47,439   23,965       8.1   5.0
-   dnp3                    14,109   10,734       3.5   3.1
-   hazards                 29,816   22,399       6.5   5.1
-   registers               10,338   10,338       2.0   1.9
-   all runs               305,105  225,817      63.3  47.9
+   workload                22,453   22,453      4.50  4.48
+   latency                  4,118    4,118      0.59  0.58
+   reset_core               5,855    5,855      1.33  1.30
+   reset_apb                5,243    5,243      1.21  1.21
+   reset_both               6,125    6,125      1.36  1.36
+   reset_handshake         70,248   68,915      9.16  9.05
+   stalls                   9,600    9,600      1.67  1.63
+   fill                    34,739   34,739      5.21  5.16
+   aging                   23,965   23,965      3.32  3.30
+   dnp3                    10,734   10,734      2.15  2.15
+   hazards                 22,399   22,399      3.70  3.76
+   registers               10,338   10,338      1.47  1.47
+   all runs               221,708  220,375      35.8  35.7
    ===============  =============  =======  ========  ====
 
-The machine was loaded by other jobs throughout, and one run of the same
-build varied by up to a third. The bench of b5966ae took 49.8 s in the
-previous measurement (run 2026-12-23 bench speed and survivors), so the
-machine was about a quarter slower this time. At the ratio of the medians
-above, 0.76, the bench of dd24eaf would have taken about 38 s then.
-The sign-off build (-O1) took 3.9 s for all twelve runs (5.8 s before).
+The row of all runs gives the median of the five totals. With seed 1 the
+figures stay at 997 beats and 467 table operations per 1,000 cycles and a
+latency of 9 cycles. The bench is within the budget of 40 s, but by about
+11% only, while one run of the same build varies by up to a third with the
+load. Five runs of the bench of e4157e0 alone had taken 35.3 to 42.0 s
+(median 40.1 s) earlier.
 
 The waits and the traffic were cut as follows, and every check was kept.
 
@@ -1078,12 +1079,43 @@ The waits and the traffic were cut as follows, and every check was kept.
   3,000 cycles of random traffic, and ``hazards`` 150 cycles between its
   empty segments.
 * ``reset_handshake`` reads ID during the walk, which needs no core.
+* The beats that a ``reset_handshake`` counter read must find in the counter
+  are sent while the step before it makes its last two register accesses,
+  instead of ahead of the read with an idle wait (23 cycles a step).
 
-``reset_handshake`` is now 31% of all cycles. Each of its 104 core resets
-is followed by the 256-cycle walk and four core register accesses, all of
-which are checked, and its length is set by the reset in every core cycle
-of both accesses. The 25 checkpoints read 17 counters each, at about 54
-cycles a read, which adds about 23,000 cycles.
+``reset_handshake`` is 31% of all cycles, and its steps are close to the
+least that their checks allow. Each of its 104 core resets falls in one
+cycle of a register write or counter read, and is followed by the walk and
+four checked core register accesses. A core register access takes 45 core
+cycles after an idle gap and 54 right after another, because the
+handshake's acknowledge must fall before the next request. The parts of a
+step were measured with cycle prints added to a scratch copy of the bench,
+and are listed below.
+
+.. table:: Parts of a reset_handshake step
+
+   =================================================  ===========
+   Part                                               Core cycles
+   =================================================  ===========
+   access start to the reset (the position swept)     0 to 55
+   core reset                                         48
+   reset release to CORE_READY seen (ID read inside)  295
+   TIMEOUT_MODBUS read                                45
+   COUNTERS read                                      54
+   TIME_SHIFT write                                   54
+   TIME_SHIFT read                                    54
+   =================================================  ===========
+
+The walk takes 256 of the 295 cycles, and the rest is the synchronizer of
+CORE_READY and the STATUS reads that poll it. A core register cannot be read during the
+walk, since such an access ends with ``apb_pslverr``. The read steps now
+start at an APB edge, as the access measured at the start of the run does,
+so that reads and writes alike end with ``apb_pslverr`` for a reset at 0 to
+23 cycles and complete from 24 on. Of the 104 accesses 48 end with
+``apb_pslverr`` and 56 complete, against 33 and 71 when a read started
+after the idle wait, at whatever APB phase that wait left. The
+25 checkpoints of all runs read 17 counters each, at 54 cycles a read, which
+adds about 23,000 cycles.
 
 7.1.2 Coverage and mutants
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1136,8 +1168,8 @@ with all twelve runs passing on the RTL itself.
   not this one. Every UNMATCHED event comes from one lookup, and a table
   operation starts at most every second cycle, so the bit first rises after
   131,072 lookups, at least 262,144 cycles. That is more than the twelve
-  runs together (225,817 cycles), and about 45 s of the unoptimized build
-  by itself at the rate of ``reset_handshake`` in the table above. The step
+  runs together (220,375 cycles), and about 34 s of the unoptimized build
+  by itself at the rate of ``reset_handshake`` in section 7.1.1. The step
   would fit the time-outs of the sign-off check, but not the budget of 40 s
   for all runs of the unoptimized build, so it was not added. The mutant stays
   a survivor, which the mutant bars allow for long counters.
