@@ -1133,6 +1133,11 @@ the shorter runs of section 7.1.1 (run 2026-12-24 bench length) the
 mutants check again caught 28 of 30 mutants and 20 of 20 in control logic,
 with 11 and 14 as the only survivors.
 Coverage stayed at 99.91% of lines and 99.36% of branches.
+With the bench of 766c9c6 and the RTL of e4157e0, the sign-off lock, design,
+bench and coverage checks passed, with 99.92% of lines and 99.23% of
+branches covered, and the twelve runs of the sign-off build took 4.4 s
+together. The mutants check then caught 29 of 30 mutants and 20 of 20 in
+control logic, with 14 as the only survivor, as before the change.
 
 The survivors and the mutants caught by the later tests are treated as
 follows. The mutated netlist of the sign-off check keeps the names of the
