@@ -44,7 +44,13 @@ proc branch_flops {root} {
 # flop moves down a level. The clustered leaves of the large branches are left
 # alone. Copies there loaded the upper nets of the parse loop's registers and
 # cost its worst path 11 ps.
+#
+# A compact group can still hang on a buffer far away: eight context entry
+# flops within 6 um sat 30 um from their BUFx24 (37.5 um with the buffer) and
+# read 94 ps at global route. So every leaf net over 20 um gets its buffer
+# moved to its flops, and only those over 40 um among the flops are split.
 set leaf_limit [expr {40 * $dbu}]
+set leaf_reach [expr {20 * $dbu}]
 
 proc split_sinks {sinks limit} {
   set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -77,7 +83,7 @@ foreach name [dict keys $small_leaves] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
   set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] <= $leaf_limit} continue
+  if {[$box dx] + [$box dy] <= $leaf_reach} continue
   set sinks {}
   set dummies {}
   foreach iterm [$net getITerms] {
@@ -128,7 +134,7 @@ foreach entry $wide_leaves {
   puts [format "tpe clock tree: %s over %.1f um, %d groups, %.1f um left on the leaf buffer" [$leaf_net getName] \
     $old_span [llength $groups] [expr {double([$box dx] + [$box dy]) / $dbu}]]
 }
-puts "tpe clock tree: [llength $wide_leaves] wide leaf nets, $split_count buffers added"
+puts "tpe clock tree: [llength $wide_leaves] leaf nets reworked, $split_count buffers added"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins one level above the register leaves
