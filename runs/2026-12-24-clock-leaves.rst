@@ -158,3 +158,47 @@ the change still held the gate section of section 4, which moved no gate.
 It was then taken out of ``flow/cts_finish.tcl`` without a rerun, so the
 committed script differs from the one run by that section and the title
 line, and the next build reruns the tree step.
+
+6 Buffers far from compact groups
+---------------------------------
+
+The change was then taken through the tree and global route of the parse
+loop change (record "Route of the parse loop change"), on its own placement.
+There the check failed at global route on three leaf nets of the context
+memory, although none spanned more than 40 um. Their flops lay within
+6 um of each other, and the leaf buffer 30 um away on the branch point::
+
+    FAIL leaf 94.1 ps    8 flops   31.6 x   5.9 um  clknet_4_4__leaf_u_ctx_mem.g_entry\[1\].entry_clk  by BUFx24_ASAP7_75t_L ...
+    FAIL leaf 79.4 ps    7 flops   28.7 x   7.3 um  clknet_4_0__leaf_u_ctx_mem.g_entry\[0\].entry_clk  by BUFx24_ASAP7_75t_L ...
+    FAIL leaf 66.0 ps    9 flops   31.3 x   4.9 um  clknet_4_4__leaf_u_ctx_mem.g_entry\[3\].entry_clk  by BUFx24_ASAP7_75t_L ...
+    FAIL clock leaves TT: 3 of 752 leaf nets over 50 ps, worst 94.1 ps, 10339 flops, global route parasitics
+
+The same nets read 35 ps or less with placement parasitics. Every leaf net
+of a small branch that spans more than 20 um with its buffer now has the
+buffer moved to the centre of its flops, and only groups over 40 um are
+still split. The tree and global route were run again from the same
+placement at 4 threads::
+
+    make grt NUM_CORES=4 SETUP_REPAIR_ITERATIONS=20
+
+The table compares the run with the first rule (the route's own tree step)
+and the run with the second.
+
+.. table:: Second rule on the placement of the parse loop change
+
+   ====================================  ================  ================
+   Figure                                Span over 40 um   Span over 20 um
+   ====================================  ================  ================
+   leaf nets reworked, buffers added     36, 8             79, 8
+   worst clock pin slew at TT, CTS (ps)  35.3              32.4
+   worst clock pin slew at TT, GRT (ps)  94.1              32.4
+   skew / insertion at SS (ps)           62 / 311          62 / 311
+   setup WNS / TNS, CTS                  -107.3 / -7.40    -107.3 / -7.34
+   hold WNS, CTS (ps)                    +3.2              +3.2
+   setup WNS / TNS, GRT                  -130.8 / -24.0    -135.4 / -25.3
+   hold buffers, CTS / GRT               7,818 / 1,040     7,858 / 936
+   ====================================  ================  ================
+
+The route of the parse loop change was made with the first rule, because
+its detailed routing had started before the second was written. The second
+rule has not been routed or signed off.
