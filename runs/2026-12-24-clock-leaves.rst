@@ -190,7 +190,7 @@ and the run with the second.
    Figure                                Span over 40 um   Span over 20 um
    ====================================  ================  ================
    leaf nets reworked, buffers added     36, 8             79, 8
-   worst clock pin slew at TT, CTS (ps)  35.3              32.4
+   worst clock pin slew at TT, CTS (ps)  35.3              26.0
    worst clock pin slew at TT, GRT (ps)  94.1              32.4
    skew / insertion at SS (ps)           62 / 311          62 / 311
    setup WNS / TNS, CTS                  -107.3 / -7.40    -107.3 / -7.34
