@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_finish.tcl : SRAM clocks, constraints again, repair after the tree
+# cts_finish.tcl : leaf nets, SRAM clocks, repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
