@@ -837,19 +837,19 @@ The core is sized from the synthesized cell and macro area at a start
 utilization of 53%, with flops counted at the area of the scan flops that
 replace them after the floorplan. Its aspect ratio is 1.6 with the long edge
 south, where the flow engine's bus enters. The die adds a margin of 2.16 um
-(eight rows) on each side. The figures below are those of the RTL as
-revised after the freeze (run 2026-12-24 RTL without constant registers).
+(eight rows) on each side. The figures below are those of the RTL with the
+parse loop change (run 2026-12-24 route of the parse loop change).
 
 .. table:: Outline
 
    ==========================  ====================
    Figure                      Value
    ==========================  ====================
-   core                        228.85 x 143.10 um
-   die                         233.17 x 147.42 um
-   standard cells at scan      8,915 um2
+   core                        229.18 x 143.37 um
+   die                         233.50 x 147.69 um
+   standard cells at scan      8,969 um2
    macros                      8,427 um2
-   start utilization           53.0%
+   start utilization           52.9%
    placement density           0.60
    ==========================  ====================
 

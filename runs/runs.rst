@@ -54,6 +54,26 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                 route                             ps
    2026-12-24  route of the revised RTL         final,       -60       -3.11      +4.6    0         0      10,350 um2,
                                                 sign-off                          ps                       71,162 cells
+   2026-12-24  parse loop trial, fix, 2         detailed     -153      -34.8      --      --        --     17,682 um2
+               threads                          placement                                                  placed, 54%
+   2026-12-24  parse loop second step,          detailed     -175      -32.6      --      --        --     60,762 cells
+               both steps, 4 threads            placement                                                  synthesized
+   2026-12-24  first route of the loop          clock tree   -107      -7.40      +3.2    --        --     --
+               change (1dca1eb)                                                   ps
+   2026-12-24  first route of the loop change   global       -129      -25.0      --      0         --     --
+                                                route
+   2026-12-24  first route of the loop change   ECO          -79       --         -3.6    --        0      --
+                                                                                  ps (3
+                                                                                  endp.)
+   2026-12-24  second route, leaf rework        clock tree   -107      -7.40      +3.2    --        --     --
+               (681ed35)                                                          ps
+   2026-12-24  second route of the loop change  global       -131      -24.0      --      0         --     --
+                                                route
+   2026-12-24  second route of the loop change  final,       -81       -3.18      +3.7    0         0      18,845 um2
+                                                sign-off                          ps                       with macros,
+                                                                                                           57%
+   2026-12-24  ABC area script, copy of the    detailed     -295      -89.7      --      --        --     66,704 cells
+               flow, 4 threads                  placement                                                  synthesized
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -63,6 +83,7 @@ placement of the full netlist", "Trial route of the full netlist",
 first route", "Route of the frozen RTL" and "RTL comparison and dropped
 registers", "Static IR drop with the corrected bump map", "Route with
 the threshold-voltage ECO", "RTL without constant registers", "Route of
-the revised RTL" and "Parse loop trial". The figures
+the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
+second step" and "Route of the parse loop change". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
