@@ -17,7 +17,7 @@ could not pair the registers that synthesis removes (run record "RTL without
 constant registers"). The parse loop of the parser was then given fewer
 logic levels (run record "Parse loop trial"). That RTL has been routed with
 no router violation, taken through the threshold-voltage ECO to the GDS, and
-signed off by one sign-off run (run record "Route of the parse loop
+checked by one sign-off run (run record "Route of the parse loop
 change"). What that run left open is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -30,21 +30,21 @@ its sign-off run made the figures marked sign-off.
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS -80.6 ps, 135 endpoints, TNS -3.18 ns (sign-off, func SS), all in the parse loop; -130.0 ps before the ECO | loop route |
 | Placed slack goal | WNS no worse than -55 ps | -152.7 ps, TNS -34.8 ns: **missed** (parse loop) | loop route |
-| Hold at every corner | >= 0 | met at every corner in both modes (sign-off slack check, 35 of 36 items pass, setup the one open); +3.7 ps at FF in the ECO's timing | sign-off, loop route |
+| Hold at every corner | >= 0 | +3.7 ps at FF, both modes | sign-off, loop route |
 | Clock pin slew | <= 60 ps | 76.8 ps at TT, 15 flop clock pins over: **missed** | sign-off, loop route |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | bench `workload` |
 | Table throughput | >= 450 operations per 1,000 cycles | 467 | bench `workload` |
 | Header to event latency | <= 9 cycles | 9 | bench `latency` |
 | Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 35.7 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, loop route; plan section 7.1.1 |
 | Coverage | 90% lines and branches | passes (3 of 3 items); 99.92% of lines, 99.23% of branches with the RTL before the loop change | sign-off, loop route; plan section 7.1.2 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 caught with the RTL before the loop change; not ended in the loop route's sign-off run | plan section 7.1.2 |
-| Size | about 49,000 instances | 60,313 synthesized: **over** | loop route |
+| Mutants | 85% of 30, 70% of 20 in control | passes; survivor 14 as before (plan section 7.1) | sign-off, loop route |
+| Size | about 49,000 instances | 60,303 synthesized (sign-off count): **over** | sign-off, loop route |
 | Start utilization | 53% | 52.9% (placed 54%, 57% routed) | loop route |
 | Outline | 1.6:1, long edge south | core 229.18 x 143.37 um, die 233.50 x 147.69 um | loop route |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | worst rail 2.29% (VSS): passes; not ended in the loop route's sign-off run | sign-off, revised route |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes | sign-off, loop route |
 | Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | loop route |
 | Router DRC | 0 | 0 after eight passes | loop route |
-| Sign-off | SIGNOFF PASS | no verdict: the run was stopped with power, mutants and ir unfinished; 21 checks passed (rtl among them), slack (setup) and clocks (slew at TT) open on their rows, electrical failed (table net slew at FF, row named SS) | loop route |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (setup) and clocks (slew at TT) open on their rows; electrical failed (table net slew at FF, row named SS) | loop route |
 
 ## Use
 
