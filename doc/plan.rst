@@ -753,14 +753,22 @@ Clock pin slew at TT is held under 60 ps at every flop. The tree builder
 clusters sinks under leaf buffers only on clock nets of more than 200 flops,
 so the leaves of the smaller gated branches are bounded by count alone, and
 their buffers sit on the branch points of the H-tree. After the tree, every
-leaf net of a branch of 200 flops or fewer that spans more than 40 um, with
-its buffer, is cut into groups of at most 40 um. The leaf buffer moves to
-the centre of the first group, and each other group gets a copy of the leaf
-buffer fed from the same upper net, so that every flop keeps its tree level.
-The leaves of the large branches are left as built, because copies there
-load the upper nets of the parse loop's registers. The worst leaf then
-reads under 50 ps at TT with global-route parasitics, which keeps 10 ps for
-the routed wires.
+leaf net of a branch of 200 flops or fewer that spans more than 20 um, with
+its buffer, has the buffer moved to the centre of its flops, and flops that
+spread over more than 40 um are cut into groups of at most 40 um. Each
+further group gets a copy of the leaf buffer fed from the same upper net, so
+that every flop keeps its tree level. A compact group can hang far from its
+buffer, and eight context entry flops within 6 um, 30 um from their buffer,
+read 94 ps at global route before the buffer moved. The leaves of the large
+branches are left as built, because copies there load the upper nets of the
+parse loop's registers. The worst leaf then reads under 50 ps at TT with
+global-route parasitics, which keeps 10 ps for the routed wires (32.4 ps,
+run 2026-12-24 route with the second leaf rule).
+
+Data slew gets the same kind of allowance. Repair after global route aims
+20% below each pin's slew limit. With 10%, a table net of 74 loads that
+repair had left inside that target reached 331.3 ps at FF after routing,
+against 320 ps (run 2026-12-24 route of the parse loop change).
 
 The tree builder balances each gated branch on its own but not the branches
 against each other. On the first route's tree, the flops behind one clock
