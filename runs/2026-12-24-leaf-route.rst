@@ -92,7 +92,71 @@ measurable area.
 4 Sign-off
 ----------
 
-SIGNOFF_RESULT
+The sign-off command was run on the final database with the own checks
+beside it. The pending rows of the clock pin slew, the table net slew and
+the clock leaf check were taken out before the run, since the ECO and the
+leaf check read no miss, and the setup row was written from the ECO's
+figures::
+
+    signoff run signoff/tpe.toml --out build/signoff --record -j 11
+
+The run ended SIGNOFF FAIL with 26 checks passing, in 5,412 s at 11
+threads. Clocks (16 of 16) and electrical (13 of 13) now pass. Setup stays
+open on its row at -86.4 ps, with 136 of 31,740 endpoints and the worst path
+from ``u_parser.src_state[4]`` to ``u_parser.src_rem[10]``. Hold passes in
+both modes at every corner (+3.7 ps at FF). The figures went to
+``runs/signoff.csv``. The checks as the run printed them::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  crossings    6 of 6 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  lvs          7 of 7 items passed, 277 s
+    PASS  parasitics   3 of 3 items passed, 354 s
+    PASS  electrical   13 of 13 items passed, 354 s
+    OPEN  slack        35 of 36 items passed, 356 s
+    PASS  corners      11 of 11 items passed, 356 s
+    PASS  macros       11 of 11 items passed, 4745 s
+    PASS  bench        16 of 16 items passed, 4979 s
+    PASS  coverage     3 of 3 items passed, 5012 s
+    PASS  power        4 of 4 items passed, 5021 s
+    PASS  routing      6 of 6 items passed, 5060 s
+    PASS  gatesim      24 of 24 items passed, 5204 s
+    PASS  drc          3 of 3 items passed, 5251 s
+    PASS  mutants      2 of 2 items passed, 5309 s
+    PASS  ir           2 of 2 items passed, 5313 s
+    PASS  constrained  19 of 19 items passed, 5347 s
+    PASS  exceptions   3 of 3 items passed, 5347 s
+    PASS  clocks       16 of 16 items passed, 5347 s
+    PASS  sdc          21 of 21 items passed, 5347 s
+    FAIL  rtl          4 of 6 items passed, 5412 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL tpe (not signed off): 26 passed; failed: rtl; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check failed with exactly the figures of the full run of the record
+"Route of the revised RTL": 7,386 of 10,159 registers and 348 of 878 macro
+inputs read as different, 660 RTL registers and 191 netlist flops unpaired.
+Its points file lists 7,385 registers and all 348 macro inputs as unmatched,
+and 53 registers (the table's occupancy count) as undecided, so the check
+could not pair the two designs in this run rather than finding a different
+next state. The synthesized netlist is that of the previous route, whose
+full sign-off run passed the rtl check, and the equiv check of this run
+passed. Run alone on the same RTL, netlist and layout, the check passed all 7
+items::
+
+    signoff run signoff/tpe.toml --only lock,rtl --out build/so-rtl -j 8
+    PASS  rtl          7 of 7 items passed, 664 s
+
+The rtl check therefore stands on a pending row whose reason starts with
+"tool:", as it did after the route of the revised RTL. The next full run
+tries it again.
+
+.. image:: img/2026-12-24-leaf-final.png
+   :alt: Final layout of the route with the second leaf rule, cells coloured by unit
 
 5 Own checks
 ------------
@@ -138,7 +202,7 @@ Neither setting is in the flow.
 7 Not run
 ---------
 
-- The hand-off views were not written for this run.
+- The hand-off views were written (``make handoff``) but not read back at a top.
 - The skew rule of section 4 of the record "Clock tree leaves" is still not
   in the flow, so the skew at SS stays at 62 ps.
 - The RTL of the parse loop is unchanged, so setup at SS still misses.

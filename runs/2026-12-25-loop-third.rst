@@ -247,7 +247,37 @@ cycles::
     PASS  bench        16 of 16 items passed, 2268 s
     PASS  bench        16 of 16 items passed, 2313 s
 
-5 Open points
+5 Bounds from registered selects
+--------------------------------
+
+Two netlists bound what any restructuring of one select can give. Each
+feeds one select of the loop from a register loaded with the same
+expression, which is wrong in function but keeps the logic and takes that
+select's depth out of the loop. Both were synthesized and placed at 4
+threads from commit ``e742e25``::
+
+    make place NUM_CORES=4
+
+.. table:: Placement with one select registered
+
+   ==============================  ===============  ===============  ================
+   Figure                          ``e742e25``      ``crc_ok``       ``has_node1``
+   ==============================  ===============  ===============  ================
+   WNS (ps)                        -152.7           -131.8           -188.1
+   TNS (ns)                        -34.8            -32.1            -50.6
+   worst path                      ``src_state`` to ``s2_count`` to  ``act_in`` to
+                                   ``src_rem``      ``act_in``       ``link_k``
+   ==============================  ===============  ===============  ================
+
+With the CRC check taken out, the worst path moves to the byte count and
+the loop gains 21 ps. Taking the first node test out gains nothing, since
+the paths through the CRC compare into ``link_k`` remain and this placement
+came out worse. Speculating on one select therefore cannot reach the goal
+of -55 ps. The loop holds several groups of paths within about 20 ps of
+each other (CRC compare, byte count, state decode, node test), and a
+change must shorten all of them together.
+
+6 Open points
 -------------
 
 - Placed WNS stays at -152.7 ps against the goal of -55 ps. The failing

@@ -74,6 +74,13 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                                                                            57%
    2026-12-24  ABC area script, copy of the    detailed     -295      -89.7      --      --        --     66,704 cells
                flow, 4 threads                  placement                                                  synthesized
+   2026-12-24  route with the second leaf      global       -135      -25.2      --      0         --     --
+               rule, slew margin 20%            route
+   2026-12-24  route with the second leaf      final,       -86       -3.24      +3.7    0         0      18,843 um2
+               rule                             sign-off                          ps                       with macros,
+                                                                                                           57%
+   2026-12-25  parse loop third step, best     detailed     -156      -35.4      --      --        --     60,375 cells
+               of five (header flag), 2 thr.    placement                                                  synthesized
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -84,6 +91,7 @@ first route", "Route of the frozen RTL" and "RTL comparison and dropped
 registers", "Static IR drop with the corrected bump map", "Route with
 the threshold-voltage ECO", "RTL without constant registers", "Route of
 the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
-second step" and "Route of the parse loop change". The figures
+second step", "Route of the parse loop change", "Route with the second leaf
+rule" and "Parse loop, third step". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.

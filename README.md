@@ -9,7 +9,7 @@ pairing, exception, mismatch, duplicate, forbidden function, timeout or
 protocol error. It is one flat hardened block on ASAP7 with a seven-metal
 stack (M1 to M7), at 900 MHz, with ten SRAM macros and an APB control port.
 
-![Final layout of the route of the parse loop change: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-24-loop-final.png)
+![Final layout of the route with the second leaf rule: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-24-leaf-final.png)
 
 The design is **not signed off**. The RTL was frozen (run record "RTL
 freeze") and revised once after the freeze, because the sign-off rtl check
@@ -18,33 +18,38 @@ constant registers"). The parse loop of the parser was then given fewer
 logic levels (run record "Parse loop trial"). That RTL has been routed with
 no router violation, taken through the threshold-voltage ECO to the GDS, and
 checked by one sign-off run (run record "Route of the parse loop
-change"). What that run left open is listed in `signoff/pending` and below.
+change"). The same placement was then routed again with a clock leaf rule
+that moves every distant leaf buffer to its flops and with repair aiming 20%
+below the slew limit (run record "Route with the second leaf rule"), which
+cleared the clock pin slew and data slew misses. What its sign-off run left
+open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure. "Loop route" is the second route of the parse loop change;
-its sign-off run made the figures marked sign-off.
+measured figure. "Leaf route" is the route with the second leaf rule, from
+the placement of the parse loop change ("loop route"); its sign-off run made
+the figures marked sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS -80.6 ps, 135 endpoints, TNS -3.18 ns (sign-off, func SS), all in the parse loop; -130.0 ps before the ECO | loop route |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS -86.4 ps, 136 endpoints, TNS -3.24 ns (sign-off, func SS), all in the parse loop; -136.5 ps before the ECO: **missed** | leaf route |
 | Placed slack goal | WNS no worse than -55 ps | -152.7 ps, TNS -34.8 ns: **missed** (parse loop) | loop route |
-| Hold at every corner | >= 0 | +3.7 ps at FF, both modes | sign-off, loop route |
-| Clock pin slew | <= 60 ps | 76.8 ps at TT, 15 flop clock pins over: **missed** | sign-off, loop route |
+| Hold at every corner | >= 0 | +3.7 ps at FF, both modes | sign-off, leaf route |
+| Clock pin slew | <= 60 ps | passes (clocks, 16 of 16 items); worst leaf 32.4 ps at TT with global-route parasitics (own check) | sign-off, leaf route |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | bench `workload` |
 | Table throughput | >= 450 operations per 1,000 cycles | 467 | bench `workload` |
 | Header to event latency | <= 9 cycles | 9 | bench `latency` |
-| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 35.7 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, loop route; plan section 7.1.1 |
-| Coverage | 90% lines and branches | passes (3 of 3 items); 99.92% of lines, 99.23% of branches with the RTL before the loop change | sign-off, loop route; plan section 7.1.2 |
-| Mutants | 85% of 30, 70% of 20 in control | passes; survivor 14 as before (plan section 7.1) | sign-off, loop route |
-| Size | about 49,000 instances | 60,303 synthesized (sign-off count): **over** | sign-off, loop route |
+| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 35.7 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, leaf route; plan section 7.1.1 |
+| Coverage | 90% lines and branches | passes (3 of 3 items); 99.92% of lines, 99.23% of branches with the RTL before the loop change | sign-off, leaf route; plan section 7.1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | passes; survivor 14 as before (plan section 7.1) | sign-off, leaf route |
+| Size | about 49,000 instances | 60,303 synthesized (sign-off count): **over** | sign-off, leaf route |
 | Start utilization | 53% | 52.9% (placed 54%, 57% routed) | loop route |
 | Outline | 1.6:1, long edge south | core 229.18 x 143.37 um, die 233.50 x 147.69 um | loop route |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes | sign-off, loop route |
-| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | loop route |
-| Router DRC | 0 | 0 after eight passes | loop route |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (setup) and clocks (slew at TT) open on their rows; electrical failed (table net slew at FF, row named SS) | loop route |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes | sign-off, leaf route |
+| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | leaf route |
+| Router DRC | 0 | 0 after eight passes | leaf route |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (setup) open on its row; rtl failed in the full run (7,386 registers unpaired), passed alone on the same design (7 of 7); tool row in `signoff/pending` | leaf route |
 
 ## Use
 
@@ -101,27 +106,24 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The parser misses the clock by 80.6 ps (135 endpoints) after the ECO, and by 152.7 ps
-  at placement (run record "Route of the parse loop change"). The worst paths
-  close the parse loop between the ungated CRC and unit registers and the
-  record registers r2 (`resume_crc`, `act_in`, `cur_act`, `src_rem`,
-  `r2_slot`). Its two stages add up to about -190 ps at global route, so
-  useful skew at the clock gates cannot close it, and the RTL of the loop
-  needs fewer gate levels. The one-hot check position gained 58.6 ps at
-  placement but little after routing. A second step (run record "Parse loop,
-  second step") and ABC's area script placed worse and were not taken.
-- The rtl check, which had failed in the previous full sign-off run while
-  passing alone, passed all 7 items in this one, and its 'tool:' row was
-  removed (run record "Route of the parse loop change").
-- 15 flop clock pins see up to 76.8 ps of slew at TT against 60 ps, on
-  leaf nets of the context entries whose flops hang 30 um from their buffer.
-  The leaf rework in `flow/cts_finish.tcl` now moves every such buffer to
-  its flops; that rule reads 32.4 ps at global route on the same placement
-  but has not been routed (run record "Clock tree leaves", section 6).
-- 18 loads of one table net, driven by a BUFx10 that placement inserted,
-  reach 331.3 ps of slew at FF against 320 ps after routing.
+- The parser misses the clock by 86.4 ps (136 endpoints) after the ECO, and by
+  152.7 ps at placement (run record "Route with the second leaf rule"). The
+  worst paths close the parse loop through the CRC compare, the byte count,
+  the state decode and the first node test, whose groups lie within about
+  20 ps of each other. Useful skew cannot close a one-cycle loop. Five RTL
+  steps of a third round placed no better (run record "Parse loop, third
+  step"), and with the CRC check or the node test fed from a register the
+  loop gained 21 ps and nothing, so no change to one select reaches the
+  goal of -55 ps. The loop needs a shorter structure as a whole.
+- The rtl check failed in the full sign-off run of the leaf route with
+  7,386 registers unpaired, the signature it had shown once before, while
+  it passed in the previous full run on the same synthesized netlist
+  (run record "Route with the second leaf rule"). Run alone on the same
+  design it passed all 7 items, so it stands on a 'tool:' row in
+  `signoff/pending`, and the next full run tries it again.
 - Clock skew between gated branches: 62 ps at SS against the plan's 60 ps
-  (own check; plan section 5.1). At FF it is 38 ps against 40 ps.
+  (own check; plan section 5.1). At FF it is 38 ps against 40 ps. The move
+  of the late allow and timeout gates one tree level up is not in the flow.
 - The bench is within its budget of 40 s by about 11% only (35.7 s at -O0),
   while one run of the same build varies by up to a third with the load of
   the machine.
