@@ -19,10 +19,9 @@ export HOLD_SLACK_MARGIN      = 10
 
 # The scan enable tree came out of routing 3% over the 320 ps slew limit at
 # 10 to 12 flops that repair at global route had left just under it, so
-# repair_design aimed 10% below the limit. The route of the parse loop change
-# then read 331.3 ps at FF on the 74 loads of one placement buffer in the
-# table (3.5% over), so repair_design aims 20% below the limit.
-export SLEW_MARGIN            = 20
+# repair_design aims 10% below the limit. Repair at global route raises this
+# to 20% (grt_prepare.tcl). This file is read by every stage, placement too.
+export SLEW_MARGIN            = 10
 
 # ----------------------------------------------------------------------------
 # Global route

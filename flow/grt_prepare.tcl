@@ -7,6 +7,11 @@
 # and chip enables, as after the tree.
 source [file join [file dirname [info script]] repair.tcl]
 
+# One table net of 74 loads, left inside a 10% margin here, reached 331.3 ps
+# at FF after routing against 320 ps, so repair at global route aims 20% below
+# the slew limit. Placement keeps 10%.
+set ::env(SLEW_MARGIN) 20
+
 if {![llength [info commands ::repair_timing_stock]]} {
   rename ::repair_timing_helper ::repair_timing_stock
   proc ::repair_timing_helper {args} {
