@@ -30,6 +30,16 @@ ran at 8 threads::
     make grt NUM_CORES=8 SETUP_REPAIR_ITERATIONS=20
     make final NUM_CORES=8 SETUP_REPAIR_ITERATIONS=20
 
+The run set the margin in ``flow/backend.mk``, which ``flow/config.mk``
+includes, so every later placement would have used it too while the stage
+hashes of placement do not follow that file. Only placement (which had run
+with 10) and repair at global route read the margin, so it was moved to
+``flow/grt_prepare.tcl`` after the run. The tree and global route were then
+run again from the same placement with the committed files. The tree's
+database came out with the same checksum, and global route with the same
+figures (WNS -135.36 ps, TNS -25.24 ns, 17 slew buffers, 937 hold buffers,
+690,573 um of wire), though its database checksum differs.
+
 2 Stages
 --------
 
