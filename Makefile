@@ -46,7 +46,8 @@ INPUTS_synth     := $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth_canonicaliz
                     $(wildcard $(ROOT)/flow/*.sdc)
 INPUTS_floorplan := $(ROOT)/flow/floorplan_size.tcl $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/pins.tcl \
                     $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/integration/flow_engine_ports.txt
-INPUTS_place     := $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_connect.tcl
+INPUTS_place     := $(ROOT)/flow/config.mk $(ROOT)/flow/backend.mk \
+                    $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_connect.tcl
 INPUTS_cts       := $(ROOT)/flow/backend.mk $(ROOT)/flow/cts_prepare.tcl $(ROOT)/flow/cts_finish.tcl \
                     $(ROOT)/flow/repair.tcl
 INPUTS_grt       := $(ROOT)/flow/backend.mk $(ROOT)/flow/grt_prepare.tcl $(ROOT)/flow/repair.tcl

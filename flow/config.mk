@@ -71,6 +71,12 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TPE_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TPE_ROOT)/flow/place_connect.tcl
 
+# The placer scales its net weights from the worst slack that it finds, which
+# read -4 ns at both timing-driven iterations, against about -150 ps in any
+# timing report of the placement. The parse loop's nets then got a weight of
+# 1.14 at most. A maximum of 20 lifts them to about 4.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 20
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
