@@ -56,11 +56,10 @@ INPUTS_eco       := $(ROOT)/flow/backend.mk $(ROOT)/flow/eco.tcl $(ROOT)/flow/ec
                     $(ROOT)/flow/eco_apply.tcl
 INPUTS_final     := $(ROOT)/flow/backend.mk $(ROOT)/flow/final_report.tcl
 
-# Setup repair after the tree stops after this many iterations, and a bounded
-# run skips it at global route. Empty means full repair, as a real run needs.
+# Setup repair after the tree stops after this many iterations. Empty means
+# full repair, as a real run needs.
 SETUP_REPAIR_ITERATIONS ?=
 SETTINGS_cts := $(SETUP_REPAIR_ITERATIONS)
-SETTINGS_grt := $(SETUP_REPAIR_ITERATIONS)
 
 # A hash file is written only when its content changes, so a stage reruns on
 # changed content and never on a touched file.
@@ -106,7 +105,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	$(ORFS) do-5_1_grt TPE_SETUP_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
+	$(ORFS) do-5_1_grt
 	touch $@
 
 route: $(STAMPS)/route.done

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The stock global-route step repairs setup and hold in one call. It is
-# replaced by the setup repair and the hold repair that holds the SRAM write
-# and chip enables, as after the tree.
+# replaced by the hold repair that holds the SRAM write and chip enables, as
+# after the tree.
 source [file join [file dirname [info script]] repair.tcl]
 
 # One table net of 74 loads, left inside a 10% margin here, reached 331.3 ps
@@ -12,20 +12,16 @@ source [file join [file dirname [info script]] repair.tcl]
 # the slew limit. Placement keeps 10%.
 set ::env(SLEW_MARGIN) 20
 
+# Setup repair on global-route parasitics passed 280 iterations at up to 17 s
+# each without ending, so setup is left to the full repair after the tree and
+# to the routed ECO. Only hold is repaired here.
 if {![llength [info commands ::repair_timing_stock]]} {
   rename ::repair_timing_helper ::repair_timing_stock
   proc ::repair_timing_helper {args} {
     if {[llength $args]} {
       return [repair_timing_stock {*}$args]
     }
-    # On global-route parasitics the iteration bound did not end setup
-    # repair, which passed 280 iterations at up to 17 s each. A bounded run
-    # leaves setup to the repair after the tree.
-    if {[info exists ::env(TPE_SETUP_ITERATIONS)] && $::env(TPE_SETUP_ITERATIONS) ne ""} {
-      puts "tpe repair: setup repair at global route left out in a bounded run"
-    } else {
-      tpe_repair_setup
-    }
+    puts "tpe repair: setup repair at global route left out"
     tpe_repair_hold
   }
 }
