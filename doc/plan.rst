@@ -801,8 +801,23 @@ stitched by location, passes from an early branch to a late one.
    function-code allow gates                      256  336
    ===========================================  =====  =========
 
-5.2 Routed ECO
---------------
+5.2 Timing repair and routed ECO
+--------------------------------
+
+Setup is repaired once, in full, after the tree, with propagated clocks and
+placement parasitics. Global route repairs slew and hold only, because setup
+repair on global-route parasitics passed 280 iterations at up to 17 s each
+without ending. From one placement, the full repair after the tree took
+55 minutes and reached -11.8 ps, where bounds of 20 and 100 iterations
+reached -85.3 ps and -70.3 ps in about 5 minutes (run 2026-12-25 route with
+full repair). Global routing then adds 25 to 45 ps, which the routed ECO
+takes back.
+
+The placer scales its timing weights from the worst slack that it finds,
+which read -4 ns at both of its timing-driven iterations on this design,
+while no path of the placed result is worse than about -150 ps. The parse
+loop's nets then got a weight of 1.14 at most against the stock maximum of
+1.9, so the maximum is set to 20, which gave the loop's nets about 4.
 
 Setup, hold and slew get one scripted ECO on the routed database before the
 finishing steps. It changes only the threshold-voltage flavour of cells. The
@@ -815,13 +830,17 @@ since ASAP7 has one rule set, and the result is read for each corner.
    ==========================  =================================  ===========================
    Miss                        Move                               Bound
    ==========================  =================================  ===========================
-   setup slack < 0 at SS       data-path cells to SLVT            8 passes
-   hold slack < 3 ps           path cells one flavour slower      5 ps setup slack kept
+   setup slack < 0 at SS       data-path cells to SLVT            16 passes, 3 paths an
+                                                                  endpoint
+   hold slack < 5 ps           path cells one flavour slower      5 ps setup slack kept
    slew over the cell limit    net driver to SLVT                 one swap a driver
    ==========================  =================================  ===========================
 
-Clock buffers and clock gates keep their flavour, because a swap there
-would move a whole branch. The hold margin covers only the difference
+Each setup pass takes the three worst paths of every failing endpoint. With
+one path a pass, each swap exposed the next path to the same endpoint, and
+the eighth pass still moved 12 cells (run 2026-12-25 route with full
+repair). Clock buffers and clock gates keep their flavour, because a swap
+there would move a whole branch. The hold margin covers only the difference
 between the ECO's extraction and sign-off's, which was 2 ps at most on the
 first route. A hold swap is undone if it gains no hold or leaves the cell
 with less setup slack than 5 ps and less than before. A trial of the moves on

@@ -54,7 +54,7 @@ source $::env(TPE_SDC)
 # setup slack no worse.
 set hold_margin   5e-12
 set setup_guard   5e-12
-set setup_passes  8
+set setup_passes  16
 set hold_passes   6
 
 # ----------------------------------------------------------------------------
@@ -126,9 +126,9 @@ proc hold_at {pin} {
   return $worst
 }
 
-proc setup_ends {} {
+proc setup_ends {{paths 1}} {
   return [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
-    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    -group_path_count 100000 -endpoint_path_count $paths -sort_by_slack]
 }
 
 proc hold_ends {margin} {
@@ -185,7 +185,7 @@ summary before
 set setup_swaps 0
 for {set pass 1} {$pass <= $setup_passes} {incr pass} {
   set count 0
-  foreach path_end [setup_ends] {
+  foreach path_end [setup_ends 3] {
     foreach cell [path_cells $path_end] {
       set new [flavour [master_of $cell] fast]
       if {$new eq ""} continue
