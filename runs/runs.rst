@@ -81,6 +81,17 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                                                                            57%
    2026-12-25  parse loop third step, best     detailed     -156      -35.4      --      --        --     60,375 cells
                of five (header flag), 2 thr.    placement                                                  synthesized
+   2026-12-25  placement, timing weight         detailed     -143      -32.1      --      --        --     17,678 um2
+               maximum 20 (992b264), 4 thr.     placement                                                  placed, 54%
+   2026-12-25  tree, setup repair bounded to    clock tree   -85 and   -3.93 and  +10.0   --        --     --
+               20 and 100 iterations                         -70       -2.54      ps
+   2026-12-25  route with full repair after     clock tree   -12       -0.16      +10.0   --        --     --
+               the tree (18f2501)                                                 ps
+   2026-12-25  route with full repair after     global       -57       -10.0      --      0         --     --
+               the tree                         route
+   2026-12-25  route with full repair after     final,       +1        0          +3.0    0         0      18,813 um2
+               the tree                         sign-off                          ps                       with macros,
+                                                                                                           57%
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -92,6 +103,7 @@ registers", "Static IR drop with the corrected bump map", "Route with
 the threshold-voltage ECO", "RTL without constant registers", "Route of
 the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
 second step", "Route of the parse loop change", "Route with the second leaf
-rule" and "Parse loop, third step". The figures
+rule", "Parse loop, third step" and "Route with full repair after the
+tree". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
