@@ -6,7 +6,7 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(ROOT)/build
 
-.PHONY: all platform synth floorplan place cts grt route eco final handoff bumps check-floorplan FORCE
+.PHONY: all platform synth floorplan place place_repair cts grt route eco final handoff bumps check-floorplan FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -48,6 +48,8 @@ INPUTS_floorplan := $(ROOT)/flow/floorplan_size.tcl $(ROOT)/flow/floorplan.tcl $
                     $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/pdn.tcl $(ROOT)/integration/flow_engine_ports.txt
 INPUTS_place     := $(ROOT)/flow/config.mk $(ROOT)/flow/backend.mk \
                     $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_connect.tcl
+INPUTS_place_repair := $(ROOT)/flow/config.mk $(ROOT)/flow/backend.mk \
+                    $(ROOT)/flow/place_repair.tcl $(ROOT)/flow/repair.tcl
 INPUTS_cts       := $(ROOT)/flow/backend.mk $(ROOT)/flow/cts_prepare.tcl $(ROOT)/flow/cts_finish.tcl \
                     $(ROOT)/flow/repair.tcl
 INPUTS_grt       := $(ROOT)/flow/backend.mk $(ROOT)/flow/grt_prepare.tcl $(ROOT)/flow/repair.tcl
@@ -98,8 +100,17 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	touch $@
 
+# Setup repair on the placed database. Its result replaces 3_place.odb, which
+# the tree reads; the placement's own result stays as 3_5_place_dp.odb.
+place_repair: $(STAMPS)/place_repair.done
+$(STAMPS)/place_repair.done: $(STAMPS)/place_repair.hash $(STAMPS)/place.done
+	rm -f $(RESULTS)/3_6_place_repair.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	cp $(RESULTS)/3_6_place_repair.odb $(RESULTS)/3_place.odb
+	touch $@
+
 cts: $(STAMPS)/cts.done
-$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place_repair.done
 	$(ORFS) do-cts TPE_SETUP_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
 	touch $@
 
