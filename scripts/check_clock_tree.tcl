@@ -33,10 +33,14 @@ foreach vt {LVT RVT SLVT} {
 foreach sram {fakeram_256x64 fakeram_256x128} { read_liberty $kit/lib/NLDM/$sram.lib }
 read_sdc flow/tpe_func.sdc
 
+# The clocks are propagated before the estimate, because estimate_parasitics
+# gives clock nets of ideal clocks no wire. Estimated the other way round, the
+# tree of the route with full repair read 251 to 311 ps at SS on pin loads
+# alone, against about 370 to 439 ps with its wires.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set tree_cells 0
