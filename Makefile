@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(ROOT)/build
 
 .PHONY: all platform synth floorplan place place_repair cts grt route eco final handoff bumps check-floorplan FORCE
-all: place
+all: place_repair
 
 # ----------------------------------------------------------------------------
 # Physical flow settings
@@ -175,7 +175,7 @@ bumps: $(STAMPS)/floorplan.done
 	TPE_BUMPS_DB=$(RESULTS)/2_floorplan.odb TPE_BUMPS_TOML=$(ROOT)/signoff/tpe.bumps.toml \
 	  openroad -no_init -no_splash -exit -threads 1 $(ROOT)/flow/bumps.tcl
 
-check-floorplan: $(STAMPS)/place.done
+check-floorplan: $(STAMPS)/place_repair.done
 	python3 $(ROOT)/scripts/check_floorplan.py --results $(RESULTS) --config $(ROOT)/flow/config.mk
 
 # ----------------------------------------------------------------------------

@@ -804,14 +804,23 @@ stitched by location, passes from an early branch to a late one.
 5.2 Timing repair and routed ECO
 --------------------------------
 
-Setup is repaired once, in full, after the tree, with propagated clocks and
-placement parasitics. Global route repairs slew and hold only, because setup
-repair on global-route parasitics passed 280 iterations at up to 17 s each
-without ending. From one placement, the full repair after the tree took
-55 minutes and reached -11.8 ps, where bounds of 20 and 100 iterations
-reached -85.3 ps and -70.3 ps in about 5 minutes (run 2026-12-25 route with
-full repair). Global routing then adds 25 to 45 ps, which the routed ECO
-takes back.
+Setup is repaired in full twice: on the placed database with ideal clocks,
+and after the tree with propagated clocks, both with placement parasitics.
+Placement itself repairs only slew, capacitance and fanout, so the placed
+netlist keeps the gate sizes of synthesis, and its worst slack of
+-142.8 ps came from a few undersized gates on the parse loop. The repair on
+the placed database took it to -0.2 ps in 129 s, with 371 cells resized,
+22 buffers added and 8 um2 more cell area, and the repair after the tree
+then needed 23 minutes instead of 55 (run 2026-12-25 route with placement
+repair). The placement's own result stays in the results folder as
+``3_5_place_dp.odb``, and the repaired one becomes ``3_place.odb``, which
+the tree reads and the integration checks take as the placed database.
+Global route repairs slew and hold only, because setup repair on
+global-route parasitics passed 280 iterations at up to 17 s each without
+ending. Before the placement repair, bounds of 20 and 100 iterations after
+the tree reached -85.3 ps and -70.3 ps in about 5 minutes, against -11.8 ps
+in full (run 2026-12-25 route with full repair). Global routing then adds
+25 to 45 ps, which the routed ECO takes back.
 
 The placer scales its timing weights from the worst slack that it finds,
 which read -4 ns at both of its timing-driven iterations on this design,

@@ -77,7 +77,7 @@ step xprop_bad expect_failure "XPROP FAIL in_tready never rose" bash scripts/xpr
 step mutant_11_proof bash tb/prove_not_allowed.sh build/ci/prove-not-allowed
 
 # Flow through global placement, with its own checks
-step place make place
+step place make place_repair
 step early signoff run signoff/tpe.toml --early $placed --out build/ci/early
 step floorplan make check-floorplan
 step supply env TPE_ODB=$placed openroad -no_init -no_splash -exit scripts/check_supply.tcl

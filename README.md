@@ -60,7 +60,7 @@ The test command, run by CI, is
     make ci
 
 It runs `signoff run signoff/tpe.toml --only lock,design,bench,coverage,mutants`
-beside the flow through detailed placement (`make place`), each own check on
+beside the flow through placement and its setup repair (`make place_repair`), each own check on
 its bad case, the equivalence proof of sign-off mutant 11, `signoff run
 --early` on the placed database, the floorplan and scan check, the supply
 check and a comparison of the committed bump map with one made from the
