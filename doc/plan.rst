@@ -770,36 +770,50 @@ Data slew gets the same kind of allowance. Repair after global route aims
 repair had left inside that target reached 331.3 ps at FF after routing,
 against 320 ps (run 2026-12-24 route of the parse loop change).
 
-The tree builder balances each gated branch on its own but not the branches
-against each other. On the first route's tree, the flops behind one clock
-gate arrived within 6 ps of each other at SS, while the branch means spread
-from 254 ps (parser stage 1 gate) to 336 ps (the function-code allow
-words), as the table below gives, which is the 87 ps of skew that the clock
-tree check reported. The worst path of the parse loop started at a stage 2
-flop and ended at an ungated one, so the early stage 2 branch gave it about
-40 ps. Balancing the branches by delay at the early gates would take that
-away, so the early branches are left as built. The late end is set by the
-function-code allow gates and the timeout gates, which the tree builder
-hangs one delay buffer (about 25 ps) later than the ungated registers. Fed
-one tree level higher, they bring the skew of the revised RTL's tree from
-66 to 51 ps at SS without moving the parser's branches. That move is not yet
-part of the flow, so the skew limit stands as a miss. The same spread costs hold buffers where a scan chain, which is
-stitched by location, passes from an early branch to a late one.
+The tree builder balances each gated branch on its own, and the branches
+against each other with whole delay buffers of 20 to 30 ps at SS. Measured
+with the clock wires, the tree of the run "2026-12-25 route with placement
+repair" spreads 49 ps at SS (388 to 438 ps), within its limit, and 46 ps at
+FF (247 to 293 ps), over its limit of 40 ps. The FF limit assumed that the
+spread scales with the buffer delays, but about half of it is wire delay,
+which does not. The table below gives the arrivals by branch at SS.
 
-.. table:: Arrival by branch, first route, SS
+.. table:: Arrival by branch, route with placement repair, SS
 
-   ===========================================  =====  =========
-   Branch                                       Flops  Mean (ps)
-   ===========================================  =====  =========
-   parser stage 1 gate                          1,703  254
-   parser stage 2 gate                          3,465  277
-   parser record gates (r2, r3)                   265  292
-   context cache, ingress, matcher gates          983  291
-   event ring and parser hold gates             1,152  302
-   timeout register gates                          38  309
-   ungated registers                            2,347  316
-   function-code allow gates                      256  336
-   ===========================================  =====  =========
+   ===========================================  =====  =============  =========
+   Branch                                       Flops  Range (ps)     Mean (ps)
+   ===========================================  =====  =============  =========
+   parser stage 1 gate                          1,706  388.2 - 417.3  401.0
+   parser stage 2 gate                          3,487  390.6 - 411.0  401.3
+   parser record and hold gates (r2, r3, hold)    393  390.5 - 420.4  398.2
+   matcher record gate                            121  388.5 - 404.4  395.1
+   context entry gates                            548  392.4 - 425.9  411.1
+   ingress head and tail gates                    314  401.5 - 434.0  413.2
+   event ring gates                               968  399.5 - 409.3  403.5
+   function-code allow gates                      256  404.7 - 408.1  406.3
+   timeout register gates                          38  402.3 - 403.6  403.0
+   ungated registers                            2,425  398.5 - 437.5  412.8
+   ===========================================  =====  =============  =========
+
+The early end at both corners is the first leaves of the parser stage 1 and
+matcher record branches. The late end is four leaves of ungated registers
+near the west edge (the core side of the APB handshake and some parser
+stage 2 continuation registers), which hang 72 to 111 um from the one tree
+buffer above them, and the leaves of the ingress tail branch that the leaf
+rule split. Moving the far leaves or
+delaying the early branches by one buffer was not tried in the flow.
+
+Until that run, the clock tree check estimated the parasitics before it
+propagated the clocks, and the estimate gives the clock nets of an ideal
+clock no wire, so it read pin loads alone. On the tree of the run
+"2026-12-25 route with full repair" it gave 61 ps at SS and 37 ps at FF,
+where the same tree reads 69 ps and 58 ps with its wires. The branch means
+of the earlier revisions of this section (254 to 336 ps on the first route)
+and the trial that fed the allow and timeout gates one tree level up (66 to
+51 ps) were measured that way. With the wires those gates are not at the
+late end, so the move is not part of the flow. The same spread costs hold
+buffers where a scan chain, which is stitched by location, passes from an
+early branch to a late one.
 
 5.2 Timing repair and routed ECO
 --------------------------------
