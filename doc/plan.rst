@@ -857,7 +857,18 @@ since ASAP7 has one rule set, and the result is read for each corner.
                                                                   endpoint
    hold slack < 5 ps           path cells one flavour slower      5 ps setup slack kept
    slew over the cell limit    net driver to SLVT                 one swap a driver
+   slew still over             loads of the net to RVT            setup guard of 5 ps and
+                                                                  the setup floor kept
    ==========================  =================================  ===========================
+
+The scan enable pin of a scan flop loads 1.15 fF in RVT, 1.20 fF in LVT
+and 1.24 fF in SLVT at FF, so a net of many such pins loses about 4% of its
+pin load in RVT. In the route with placement repair one scan enable net of
+75 loads kept 10 pins at up to 327.5 ps against 320 ps with its driver in
+SLVT. Splitting every net of more than 64 loads at global route instead took
+the global-route slack from -60.3 ps to -172.6 ps, because the repair built
+chains of buffers on high-fanout nets of the parse loop, so that change was
+not routed.
 
 Each setup pass takes the three worst paths of every failing endpoint. With
 one path a pass, each swap exposed the next path to the same endpoint, and

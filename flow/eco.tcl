@@ -255,7 +255,33 @@ foreach driver $drivers {
   incr slew_swaps
 }
 
-puts "tpe eco: $setup_swaps setup, $hold_swaps hold and $slew_swaps slew swaps"
+# A scan enable net of 75 loads kept 10 pins over the limit at 327.5 ps with
+# its driver in SLVT. Its loads then take RVT, whose scan enable pin has the
+# least capacitance of the three flavours, where the cell keeps its setup
+# guard and the block's setup slack stays at its floor.
+set load_swaps 0
+set slew_nets {}
+foreach name [slew_violators] {
+  set net [get_nets -of_objects [get_pins $name]]
+  if {[get_full_name $net] ni [lmap n $slew_nets { get_full_name $n }]} { lappend slew_nets $net }
+}
+foreach net $slew_nets {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set old [master_of $cell]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $old -> stem] || ![usable ${stem}R]} continue
+    set setup [setup_through $cell]
+    swap $cell ${stem}R
+    set worst [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+    if {[setup_through $cell] < min($setup, $setup_guard) || $worst < $setup_floor} {
+      swap $cell $old
+    } else {
+      incr load_swaps
+    }
+  }
+}
+
+puts "tpe eco: $setup_swaps setup, $hold_swaps hold and $slew_swaps slew swaps, $load_swaps slew load swaps"
 summary after
 
 report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 3 -format end
