@@ -87,7 +87,7 @@ lines added to it were::
     dfflibmap {*}$::lib_args {*}$::lib_dont_use_args t:\$_DFF_*
     select -assert-none t:\$_DFF_*
 
- Each flop is named after
+Each flop is named after
 its RTL bit (``rename -wire``) and mapped by ``dfflibmap`` with the flow's
 Liberty files and exclusions. Folding, merging and state machine recoding
 then have no register cells left to change. A second trial kept the

@@ -30,17 +30,17 @@ The tree step's figures are those of its repair, with placement parasitics.
 
 .. table:: Stages
 
-   ==========  ==========  ===========  ========  =========  ==================================
-   Stage       Wall time   Peak memory  WNS (ps)  TNS (ns)   Other
-   ==========  ==========  ===========  ========  =========  ==================================
-   placement   17:20       1.8 GB       -142.5    -25.8      --
-   tree        16:37       2.1 GB       -48.0     -1.3       hold -10.8 ps left, 229 buffers
-   grt         10:55       3.3 GB       -115.2    -17.6      hold +10.0 ps, 633 buffers,
-                                                             no overflow, 690,441 um
-   route       1:08:38     25.7 GB      --        --         0 violations after 8 passes
-   ECO         about 17:00 3.9 GB       -32.3     --         1,618 cells swapped
-   final       7:42        3.9 GB       -32.4     -0.37      71,661 cells, 10,282 um2
-   ==========  ==========  ===========  ========  =========  ==================================
+   ==========  ===========  ===========  ========  =========  ==================================
+   Stage       Wall time    Peak memory  WNS (ps)  TNS (ns)   Other
+   ==========  ===========  ===========  ========  =========  ==================================
+   placement   17:20        1.8 GB       -142.5    -25.8      --
+   tree        16:37        2.1 GB       -48.0     -1.3       hold -10.8 ps left, 229 buffers
+   grt         10:55        3.3 GB       -115.2    -17.6      hold +10.0 ps, 633 buffers,
+                                                              no overflow, 690,441 um
+   route       1:08:38      25.7 GB      --        --         0 violations after 8 passes
+   ECO         about 17:00  3.9 GB       -32.3     --         1,618 cells swapped
+   final       7:42         3.9 GB       -32.4     -0.37      71,661 cells, 10,282 um2
+   ==========  ===========  ===========  ========  =========  ==================================
 
 Placement ran beside ECO trials on the same machine, which explains most of
 its longer wall time. The detailed router's violations by pass were::

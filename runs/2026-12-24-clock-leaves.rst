@@ -30,20 +30,20 @@ them.
 
 .. table:: Widest leaf nets of the last route, TT
 
-   ===================================  =====  ===========  =========  =========
-   Leaf net                             Flops  Span (um)    CTS (ps)   GRT (ps)
-   ===================================  =====  ===========  =========  =========
-   ``clknet_2_2_0_u_parser.r3_clk``        14  69.6 x 51.3       87.6       87.4
-   ``clknet_4_10_0_u_ingress.head_clk``     7  5.6 x 97.0        66.8       63.2
-   ``clknet_4_7_0_u_ingress.tail_clk``      9  8.4 x 97.7        64.5       74.0
-   ``clknet_4_15_0_u_ingress.head_clk``    10  13.5 x 55.1       60.2       72.1
-   ``clknet_4_3_0_u_ingress.tail_clk``      7  10.9 x 61.0       55.2       51.0
-   context entry 3, ``clknet_4_2_``        10  31.8 x 32.7       50.9       63.0
-   context entry 3, ``clknet_4_0_``        11  31.8 x 15.4       41.8       58.3
-   context entry 2, ``clknet_4_1_``        10  29.2 x 16.7       33.3       56.6
-   parser hold gate, ``clknet_4_2_``       10  31.8 x 16.7       36.7       50.2
-   ``clknet_leaf_137_core_clk_regs``        7  98.1 x 7.1        52.8       36.5
-   ===================================  =====  ===========  =========  =========
+   ====================================  =====  ===========  =========  =========
+   Leaf net                              Flops  Span (um)    CTS (ps)   GRT (ps)
+   ====================================  =====  ===========  =========  =========
+   ``clknet_2_2_0_u_parser.r3_clk``         14  69.6 x 51.3       87.6       87.4
+   ``clknet_4_10_0_u_ingress.head_clk``     7   5.6 x 97.0        66.8       63.2
+   ``clknet_4_7_0_u_ingress.tail_clk``       9  8.4 x 97.7        64.5       74.0
+   ``clknet_4_15_0_u_ingress.head_clk``    10   13.5 x 55.1       60.2       72.1
+   ``clknet_4_3_0_u_ingress.tail_clk``       7  10.9 x 61.0       55.2       51.0
+   context entry 3, ``clknet_4_2_``         10  31.8 x 32.7       50.9       63.0
+   context entry 3, ``clknet_4_0_``         11  31.8 x 15.4       41.8       58.3
+   context entry 2, ``clknet_4_1_``         10  29.2 x 16.7       33.3       56.6
+   parser hold gate, ``clknet_4_2_``        10  31.8 x 16.7       36.7       50.2
+   ``clknet_leaf_137_core_clk_regs``         7  98.1 x 7.1        52.8       36.5
+   ====================================  =====  ===========  =========  =========
 
 The span includes the leaf buffer. Global routing adds up to 20 ps on the
 context memory's leaves, whose wires detour around the SRAMs, so the limit

@@ -260,14 +260,14 @@ threads from commit ``e742e25``::
 
 .. table:: Placement with one select registered
 
-   ==============================  ===============  ===============  ================
-   Figure                          ``e742e25``      ``crc_ok``       ``has_node1``
-   ==============================  ===============  ===============  ================
-   WNS (ps)                        -152.7           -131.8           -188.1
-   TNS (ns)                        -34.8            -32.1            -50.6
-   worst path                      ``src_state`` to ``s2_count`` to  ``act_in`` to
-                                   ``src_rem``      ``act_in``       ``link_k``
-   ==============================  ===============  ===============  ================
+   ==============================  ==================  ==================  ==================
+   Figure                          ``e742e25``         ``crc_ok``          ``has_node1``
+   ==============================  ==================  ==================  ==================
+   WNS (ps)                        -152.7              -131.8              -188.1
+   TNS (ns)                        -34.8               -32.1               -50.6
+   worst path                      ``src_state`` to    ``s2_count`` to     ``act_in`` to
+                                   ``src_rem``         ``act_in``          ``link_k``
+   ==============================  ==================  ==================  ==================
 
 With the CRC check taken out, the worst path moves to the byte count and
 the loop gains 21 ps. Taking the first node test out gains nothing, since

@@ -44,7 +44,7 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-23  frozen RTL, registers mapped     detailed     -166      -24.7      --      --        --     19,806 um2
                first (trial), 3 threads         placement                                                  placed, 54%,
                                                                                                            73,096 cells
-   2026-12-23  route with the threshold-       final,       -32       -0.37      +2.2    0         0      10,282 um2,
+   2026-12-23  route with the threshold-        final,       -32       -0.37      +2.2    0         0      10,282 um2,
                voltage ECO (7ca0f76)            sign-off                          ps                       71,661 cells
    2026-12-24  route of the revised RTL         detailed     -211      -49.6      --      --        --     17,600 um2
                (2460dbb)                        placement                                                  placed, 54%
@@ -72,14 +72,14 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-24  second route of the loop change  final,       -81       -3.18      +3.7    0         0      18,845 um2
                                                 sign-off                          ps                       with macros,
                                                                                                            57%
-   2026-12-24  ABC area script, copy of the    detailed     -295      -89.7      --      --        --     66,704 cells
+   2026-12-24  ABC area script, copy of the     detailed     -295      -89.7      --      --        --     66,704 cells
                flow, 4 threads                  placement                                                  synthesized
-   2026-12-24  route with the second leaf      global       -135      -25.2      --      0         --     --
+   2026-12-24  route with the second leaf       global       -135      -25.2      --      0         --     --
                rule, slew margin 20%            route
-   2026-12-24  route with the second leaf      final,       -86       -3.24      +3.7    0         0      18,843 um2
+   2026-12-24  route with the second leaf       final,       -86       -3.24      +3.7    0         0      18,843 um2
                rule                             sign-off                          ps                       with macros,
                                                                                                            57%
-   2026-12-25  parse loop third step, best     detailed     -156      -35.4      --      --        --     60,375 cells
+   2026-12-25  parse loop third step, best      detailed     -156      -35.4      --      --        --     60,375 cells
                of five (header flag), 2 thr.    placement                                                  synthesized
    2026-12-25  placement, timing weight         detailed     -143      -32.1      --      --        --     17,678 um2
                maximum 20 (992b264), 4 thr.     placement                                                  placed, 54%
@@ -92,6 +92,17 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-25  route with full repair after     final,       +1        0          +3.0    0         0      18,813 um2
                the tree                         sign-off                          ps                       with macros,
                                                                                                            57%
+   2026-12-25  route with placement repair      placement    -0.2      0.000      --      --        --     17,686 um2
+               (5b5bd16), 8 thr.                repair                                                     placed, 54%
+   2026-12-25  route with placement repair      clock tree   -5        -0.02      +8.0    --        --     --
+                                                                                  ps
+   2026-12-25  route with placement repair      global       -60       -7.45      --      0         --     --
+                                                route
+   2026-12-25  fanout bound 64 at global        global       -173      -25.5      --      0         --     --
+               route, not routed                route
+   2026-12-25  route with placement repair      final,       +0.1      0          +4.6    0         0      18,765 um2
+               (41d3a36), rtl failed in the     sign-off                          ps                       with macros,
+               full run, passed alone                                                                      57%
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -103,7 +114,7 @@ registers", "Static IR drop with the corrected bump map", "Route with
 the threshold-voltage ECO", "RTL without constant registers", "Route of
 the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
 second step", "Route of the parse loop change", "Route with the second leaf
-rule", "Parse loop, third step" and "Route with full repair after the
-tree". The figures
+rule", "Parse loop, third step", "Route with full repair after the
+tree" and "Route with placement repair". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -9,49 +9,53 @@ pairing, exception, mismatch, duplicate, forbidden function, timeout or
 protocol error. It is one flat hardened block on ASAP7 with a seven-metal
 stack (M1 to M7), at 900 MHz, with ten SRAM macros and an APB control port.
 
-![Final layout of the route with full repair after the tree: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-25-full-repair-final.png)
+![Final layout of the route with placement repair: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-25-placement-repair-final.png)
 
-The sign-off command passes (SIGNOFF PASS), but the design is **not yet
-signed off**, because two of the project's own clock tree checks miss by a
-small margin (see open items). The RTL was frozen (run record "RTL
-freeze") and revised once after the freeze, because the sign-off rtl check
-could not pair the registers that synthesis removes (run record "RTL without
-constant registers"). The parse loop of the parser was then given fewer
-logic levels (run record "Parse loop trial"). The latest route keeps that
-netlist and changes three flow settings: the placer weights the loop's nets
-more, setup repair after the clock tree runs in full, and the routed ECO
-takes three paths an endpoint (run record "Route with full repair after the
-tree"). It closes setup at SS after the ECO with +1.1 ps. What remains
-open is listed in `signoff/pending` and below.
+The latest sign-off run ended SIGNOFF FAIL, so the design is **not signed
+off**. 27 of its 28 checks passed, setup (+0.09 ps) and hold (+4.6 ps)
+among them. The rtl check failed in the full run with the same signature as
+in two earlier full runs and passed all 7 items when run alone on the same
+inputs, so it stands on a 'tool:' row in `signoff/pending`. The project's
+own FF clock skew check misses as well (see open items). The RTL was frozen (run record "RTL freeze") and revised once
+after the freeze, because the sign-off rtl check could not pair the
+registers that synthesis removes (run record "RTL without constant
+registers"). The parse loop of the parser was then given fewer logic levels
+(run record "Parse loop trial"). The latest route keeps that netlist and
+adds a setup repair on the placed database ahead of the clock tree, which
+takes placed timing at SS from -142.8 ps to -0.2 ps, and an ECO move for
+nets that stay over their slew limit (run record "Route with placement
+repair"). The clock tree check was found to read clock pin loads without
+the clock wires and was corrected; with the wires the tree meets its skew
+limit at SS and misses it at FF. What remains open is listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure. "Full-repair route" is the route with full repair after the
-tree, from the weighted placement of the same netlist; its sign-off run made
-the figures marked sign-off.
+measured figure. "Placement-repair route" is the route with placement
+repair; its sign-off run made the figures marked sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +1.1 ps (sign-off, every mode and corner); -67.3 ps routed before the ECO | sign-off, full-repair route |
-| Placed slack goal | WNS no worse than -55 ps | -142.8 ps at placement, before any setup repair: **missed** (parse loop); -11.8 ps on the placed and clocked database after the tree's setup repair, placement parasitics | full-repair route |
-| Hold at every corner | >= 0 | +3.0 ps at FF, both modes | sign-off, full-repair route |
-| Clock pin slew | <= 60 ps | passes (clocks, 16 of 16 items); one leaf 53.9 ps at TT with global-route parasitics, over the own check's 50 ps | sign-off, full-repair route |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +0.09 ps (sign-off, every mode and corner); -58.7 ps routed before the ECO | sign-off, placement-repair route |
+| Placed slack goal | WNS no worse than -55 ps | -0.2 ps on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -142.8 ps before that repair | placement-repair route |
+| Hold at every corner | >= 0 | +4.6 ps at FF, both modes | sign-off, placement-repair route |
+| Clock pin slew | <= 60 ps | passes (clocks, 16 of 16 items); worst leaf 29.5 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, placement-repair route |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | bench `workload` |
 | Table throughput | >= 450 operations per 1,000 cycles | 467 | bench `workload` |
 | Header to event latency | <= 9 cycles | 9 | bench `latency` |
-| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 35.7 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, full-repair route; plan section 7.1.1 |
-| Coverage | 90% lines and branches | passes (3 of 3 items); 99.92% of lines, 99.23% of branches with the RTL before the loop change | sign-off, full-repair route; plan section 7.1.2 |
-| Mutants | 85% of 30, 70% of 20 in control | passes; survivor 14 as before (plan section 7.1) | sign-off, full-repair route |
-| Size | about 49,000 instances | 60,303 synthesized (sign-off count): **over** | sign-off, full-repair route |
-| Start utilization | 53% | 52.9% (placed 54%, 57% routed) | full-repair route |
-| Outline | 1.6:1, long edge south | core 229.18 x 143.37 um, die 233.50 x 147.69 um | full-repair route |
-| SLVT share | <= 28% of instances | 14.8% (own check) | full-repair route |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes | sign-off, full-repair route |
-| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | full-repair route |
-| Router DRC | 0 | 0 after nine passes | full-repair route |
-| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 61 ps at SS: **missed** by 1 ps; 37 ps at FF (own check) | full-repair route |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass; the own skew and leaf checks miss (rows in `signoff/pending`) | full-repair route |
+| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 35.7 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, placement-repair route; plan section 7.1.1 |
+| Coverage | 90% lines and branches | passes (3 of 3 items); 99.92% of lines, 99.25% of branches | sign-off, placement-repair route; plan section 7.1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | passes; 29 of 30 and 20 of 20 in control, survivor 14 as before (plan section 7.1) | sign-off, placement-repair route |
+| Size | about 49,000 instances | 60,303 synthesized (sign-off count): **over** | sign-off, placement-repair route |
+| Start utilization | 53% | 52.9% (placed 54%, 57% routed) | placement-repair route |
+| Outline | 1.6:1, long edge south | core 229.18 x 143.37 um, die 233.50 x 147.69 um | placement-repair route |
+| SLVT share | <= 28% of instances | 14.6% (own check) | placement-repair route |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes; 2.22% on VSS, 1.72% on VDD | sign-off, placement-repair route |
+| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | placement-repair route |
+| Router DRC | 0 | 0 after eight passes | placement-repair route |
+| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check, with clock wires) | placement-repair route |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 of 28 checks pass; rtl failed in the full run with the signature of two earlier full runs and passed all 7 items alone on the same inputs ('tool:' row in `signoff/pending`) | placement-repair route |
 
 ## Use
 
@@ -68,18 +72,19 @@ floorplan, and ends with `ci: N passed, N failed`. The
 function checks take one to two hours, most of it in Verilator builds, well
 over the 20 minutes aimed at.
 
-Stage targets: `make platform synth floorplan place cts grt route eco final
-handoff`. Each stage saves its database under `build/tpe/results/asap7/tpe/base/`
+Stage targets: `make platform synth floorplan place place_repair cts grt
+route eco final handoff`. Each stage saves its database under `build/tpe/results/asap7/tpe/base/`
 and is redone only when the content of its inputs changes. `build/` may be a
 link to a cache folder. `make signoff` rebuilds everything, writes the
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and runs the
 sign-off command and the own checks (scan shift, four-state reset, clock
 tree, clock leaf slew at global route, floorplan on the final database, SLVT
 share, GDS layers). Setup is
-repaired in full after the tree, which takes about an hour on this design;
-`SETUP_REPAIR_ITERATIONS=20` bounds it for a quick trial, as every route
-before "Route with full repair after the tree" did. Global route repairs
-slew and hold only. The `eco` stage times the routed
+repaired in full on the placed database (about 4 minutes), whose result is
+the placed database that the tree and the integration checks read, and
+again after the tree (23 minutes on the latest route); `SETUP_REPAIR_ITERATIONS=20`
+bounds the second for a quick trial. Global route repairs slew and hold
+only. The `eco` stage times the routed
 database with its own extraction and swaps cells between the RVT, LVT and
 SLVT flavours, which share one layout, for setup, hold and slew (plan
 section 5.2). It adds no cell and leaves every wire in place.
@@ -110,19 +115,25 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- Two own clock tree checks miss. Skew at SS is 61 ps against the plan's
-  60 ps (at FF 37 ps against 40 ps); the spread lies between gated
-  branches, and moving the late allow and timeout gates one tree level up
-  is not in the flow (plan section 5.1). One leaf net of the parser's stage 2
-  branch reads 53.9 ps of clock pin slew at TT with global-route parasitics,
-  over the own check's 50 ps, which keeps 10 ps for the routed wires; the
-  sign-off clocks check passes it after routing. The leaf rule moves buffers
-  only on branches of 200 flops or fewer.
-- Placement alone misses the placed slack goal (-142.8 ps against -55 ps)
-  because the flow repairs setup after the tree, not at placement. The parse
-  loop needs the full repair after the tree (about an hour) and the routed
-  ECO to close; it ends with +1.1 ps, so any change in the parser's stage 3
-  must be routed and signed off again.
+- Clock skew at FF is 46 ps against the plan's 40 ps (own check; 49 ps at
+  SS passes). The late end is four far leaves of ungated registers near the
+  west edge and the split leaves of the ingress tail branch, the early end
+  the first leaves of the parser stage 1 and matcher record branches (plan
+  section 5.1). Until the latest route the own clock tree check read clock
+  pin loads without the clock wires, so its earlier figures (61 ps at SS,
+  37 ps at FF) were too low.
+- The sign-off rtl check failed in the latest full run, as in two earlier
+  full runs, with 7,145 registers and 348 macro inputs read as different,
+  and passed all 7 items when run alone on the same inputs (`signoff run
+  --only rtl`), as it did after both earlier failures. Its row in
+  `signoff/pending` is marked 'tool:'; the run alone and the sign-off equiv
+  check, which passes, stand in.
+- The parse loop closes at SS with +0.09 ps after the routed ECO, so any
+  change in the parser's stage 3 must be routed and signed off again.
+- A scan enable net of 75 loads came out of routing 2% over its slew limit
+  and was mended by the ECO, which put its loads in RVT. A fanout bound at
+  global route, the direct fix, cost the parse loop 112 ps there and was not
+  routed (plan section 5.2).
 - The placer scales its net weights from a worst slack of -4 ns that no
   timing report of the placed design shows; its source was not found, and
   the weight maximum of 20 works round it (plan section 5.2).
