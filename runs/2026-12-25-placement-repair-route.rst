@@ -227,6 +227,9 @@ skew, which stands on a row in ``signoff/pending``::
   folder with unchanged inputs; the later stages were run here with the
   committed files, but not from a clean checkout in one command.
 - The hand-off views were not read back at a top.
+- A second full sign-off run on the same database, started to try the rtl
+  row again, was stopped unfinished after 73 minutes, before its equiv
+  check had ended.
 - The FF skew was not worked on in the flow: moving the far leaves or
   delaying the early branches by one buffer needs the tree again and a new
   route.
