@@ -14,7 +14,25 @@ all: place_repair
 # ----------------------------------------------------------------------------
 
 WORK_HOME ?= $(BUILD)/tpe
-NUM_CORES ?= 8
+
+# Threads of each stage, pinned: placement, the tree's repair and the router
+# give another result at another thread count, so these are part of the
+# recorded route and are not taken from the command line. The router gets 12
+# of the 15 cores (27.5 GB at 12 threads); the tree's repair runs mostly on
+# one thread and was recorded at 8.
+override THREADS_synth        := 8
+override THREADS_floorplan    := 8
+override THREADS_place        := 8
+override THREADS_place_repair := 8
+override THREADS_cts          := 8
+override THREADS_grt          := 12
+override THREADS_route        := 12
+override THREADS_eco          := 8
+override THREADS_final        := 12
+override THREADS_handoff      := 8
+# Jobs of the sign-off command. At 11, three full runs failed the rtl check
+# (see signoff/pending) while every run of that check alone passed.
+override SIGNOFF_JOBS         := 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 STAMPS    := $(WORK_HOME)/stamps
 RESULTS   := $(WORK_HOME)/results/asap7/tpe/base
@@ -31,7 +49,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL)" \
   DONT_USE_CELLS="$(DONT_USE)" \
   $(ORFS_ARGS)
@@ -67,7 +84,7 @@ SETTINGS_cts := $(SETUP_REPAIR_ITERATIONS)
 # changed content and never on a touched file.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*) | sed 's| .*/| |'; echo '$(notdir $(RTL)) $(DONT_USE) $(ORFS_ARGS)$(if $(SETTINGS_$*), $(SETTINGS_$*))'; } | sha256sum > $@.new
+	@{ sha256sum $(INPUTS_$*) | sed 's| .*/| |'; echo '$(notdir $(RTL)) $(DONT_USE) $(ORFS_ARGS) threads $(THREADS_$*)$(if $(SETTINGS_$*), $(SETTINGS_$*))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # ----------------------------------------------------------------------------
@@ -87,17 +104,17 @@ $(STAMPS)/platform.content: $(STAMPS)/platform.done
 
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/platform.content
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) NUM_CORES=$(THREADS_synth) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
-	$(ORFS) do-floorplan
+	$(ORFS) NUM_CORES=$(THREADS_floorplan) do-floorplan
 	touch $@
 
 place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
-	$(ORFS) do-place
+	$(ORFS) NUM_CORES=$(THREADS_place) do-place
 	touch $@
 
 # Setup repair on the placed database. Its result replaces 3_place.odb, which
@@ -105,23 +122,23 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 place_repair: $(STAMPS)/place_repair.done
 $(STAMPS)/place_repair.done: $(STAMPS)/place_repair.hash $(STAMPS)/place.done
 	rm -f $(RESULTS)/3_6_place_repair.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	$(ORFS) NUM_CORES=$(THREADS_place_repair) run RUN_SCRIPT=$(ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(RESULTS)/3_6_place_repair.odb $(RESULTS)/3_place.odb
 	touch $@
 
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place_repair.done
-	$(ORFS) do-cts TPE_SETUP_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
+	$(ORFS) NUM_CORES=$(THREADS_cts) do-cts TPE_SETUP_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
 	touch $@
 
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(THREADS_grt) do-5_1_grt
 	touch $@
 
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(ORFS) NUM_CORES=$(THREADS_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/route_prepare.tcl
 	touch $@
 
@@ -130,13 +147,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 # 5_route.odb for the finishing steps. A rerun starts from the router's result.
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ORFS) NUM_CORES=$(THREADS_eco) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(THREADS_eco) run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
-	$(ORFS) do-finish do-gds
+	$(ORFS) NUM_CORES=$(THREADS_final) do-finish do-gds
 	$(PYTHON_EXE) $(ROOT)/scripts/check_gds_layers.py $(RESULTS)/6_final.gds
 	touch $@
 
@@ -157,7 +174,7 @@ $(STAMPS)/handoff.done: $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_handoff.spef
 	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_handoff.sdc
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
+	  $(ORFS) NUM_CORES=$(THREADS_handoff) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
 	  cp $(RESULTS)/tpe_$$corner.lib $(HANDOFF)/tpe_$$corner.lib; \
 	  cp $(RESULTS)/6_final.spef $(HANDOFF)/tpe_$$corner.spef; \
 	done
@@ -199,6 +216,6 @@ signoff: final handoff
 	@test "$(WORK_HOME)" = "$(BUILD)/tpe" || { echo "signoff reads build/tpe; run without WORK_HOME"; exit 1; }
 	@mkdir -p $(BUILD)/own_checks
 	@rm -f $(BUILD)/own_checks/signoff.status
-	cd $(ROOT) && { signoff run signoff/tpe.toml --out build/signoff $(SIGNOFF_ARGS); echo $$? > $(BUILD)/own_checks/signoff.status; } 2>&1 \
+	cd $(ROOT) && { signoff run signoff/tpe.toml --out build/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/own_checks/signoff.status; } 2>&1 \
 	  | tee $(BUILD)/own_checks/signoff.log
 	bash $(ROOT)/scripts/own_checks.sh $(RESULTS) $(BUILD)/own_checks

@@ -48,8 +48,14 @@ export ADDER_MAP_FILE         =
 # Floorplan, scan replacement and power grid
 # ----------------------------------------------------------------------------
 
+# The outline is fixed (plan section 6.1): core 229.176 x 143.370 um, 4,244
+# sites by 531 rows, die 233.496 x 147.690 um (34,485 um2).
+# The start utilization and aspect ratio that sized it stay as the targets
+# that the floorplan check holds the outline to.
 export TPE_UTILIZATION   = 0.53
 export TPE_ASPECT_RATIO  = 1.6
+export TPE_CORE_WIDTH    = 229.176
+export TPE_CORE_HEIGHT   = 143.370
 export TPE_CORE_MARGIN   = 2.16
 export TPE_ENGINE_PORTS  = $(TPE_ROOT)/integration/flow_engine_ports.txt
 

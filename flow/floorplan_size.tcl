@@ -1,6 +1,13 @@
 # ============================================================================
-# floorplan_size.tcl : core and die size from the synthesized area
+# floorplan_size.tcl : fixed core and die outline, start utilization report
 # ============================================================================
+
+# The outline was frozen with the RTL (plan section 6.1): the core was sized
+# once from the synthesized cell and macro area at a start utilization of 53%
+# and an aspect ratio of 1.6, and is now given as figures (TPE_CORE_WIDTH and
+# TPE_CORE_HEIGHT in config.mk), so that a change of synthesis no longer moves
+# it. The area is still summed, to report the start utilization, and the stage
+# stops if that leaves 50 to 56%.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -44,10 +51,12 @@ if {$site eq "NULL"} { error "no site $::env(PLACE_SITE)" }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $::env(TPE_UTILIZATION)}]
-set core_width  [expr {sqrt($core_area * $::env(TPE_ASPECT_RATIO))}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(TPE_ASPECT_RATIO) / $row_height) * $row_height}]
+set core_width  $::env(TPE_CORE_WIDTH)
+set core_height $::env(TPE_CORE_HEIGHT)
+foreach {figure value step} [list width $core_width $site_width height $core_height $row_height] {
+  set steps [expr {$value / $step}]
+  if {abs($steps - round($steps)) > 1e-6} { error "core $figure $value um is not a multiple of $step um" }
+}
 
 set margin [expr {$::env(TPE_CORE_MARGIN)}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
@@ -57,5 +66,9 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
 
 puts [format "tpe floorplan: cells %.1f um2 (%d flops at scan area), macros %.1f um2" \
   $cell_area $flop_count $macro_area]
-puts [format "tpe floorplan: core %.3f x %.3f um, start utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "tpe floorplan: core %.3f x %.3f um, die %.3f x %.3f um, start utilization %.1f%%" \
+  $core_width $core_height [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}] $utilization]
+if {$utilization < 50.0 || $utilization > 56.0} {
+  error [format "start utilization %.1f%% is outside 50 to 56%%: the fixed outline no longer fits the netlist" $utilization]
+}

@@ -55,7 +55,7 @@ export PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python3}
 # Function checks run beside the flow, since mutants and coverage take about
 # half an hour each. Their verdict is collected before the summary.
 mkdir -p build/ci
-signoff run signoff/tpe.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function \
+signoff run signoff/tpe.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function \
   > build/ci/function.log 2>&1 &
 function_pid=$!
 

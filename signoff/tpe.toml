@@ -5,6 +5,11 @@
 include = ["signoff/tpe.limits.toml", "signoff/tpe.bumps.toml"]
 design  = "design.json"
 
+# Every tool's time-out, times three. In a full run at 11 jobs the rtl check
+# took 4,800 to 5,400 s against 556 to 630 s alone, and three such runs failed
+# it where every run of the check alone passed (signoff/pending).
+patience = 3
+
 [files]
 synth = "build/tpe/results/asap7/tpe/base/1_2_yosys.v"
 odb   = "build/tpe/results/asap7/tpe/base/6_final.odb"
