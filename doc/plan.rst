@@ -894,20 +894,24 @@ SPEF reader could not match them and left their nets unannotated.
 6.1 Outline
 -----------
 
-The core is sized from the synthesized cell and macro area at a start
+The core was sized from the synthesized cell and macro area at a start
 utilization of 53%, with flops counted at the area of the scan flops that
 replace them after the floorplan. Its aspect ratio is 1.6 with the long edge
 south, where the flow engine's bus enters. The die adds a margin of 2.16 um
-(eight rows) on each side. The figures below are those of the RTL with the
-parse loop change (run 2026-12-24 route of the parse loop change).
+(eight rows) on each side. The outline was derived once, for the RTL with the
+parse loop change (run 2026-12-24 route of the parse loop change), and has
+been fixed since then: the floorplan takes the core as 4,244 sites of
+0.054 um by 531 rows of 0.270 um, and stops if the start utilization of a
+later netlist leaves 50 to 56%. The die area of 34,485 um2 is a goal of the
+locked limits.
 
 .. table:: Outline
 
    ==========================  ====================
    Figure                      Value
    ==========================  ====================
-   core                        229.18 x 143.37 um
-   die                         233.50 x 147.69 um
+   core                        229.176 x 143.370 um
+   die                         233.496 x 147.690 um
    standard cells at scan      8,969 um2
    macros                      8,427 um2
    start utilization           52.9%
