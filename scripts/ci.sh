@@ -126,6 +126,18 @@ step floorplan_m9_bad expect_failure "FAIL routing layers" \
 step floorplan_ports_bad expect_failure "FAIL pin sides" \
   python3 scripts/check_floorplan.py --results $flow_results --ports tests/cases/check_floorplan/ports_swapped.txt
 
+# Fixed outline against a netlist that no longer fits it
+outline_bad() {
+  local work=build/ci/outline-$1
+  mkdir -p $work/results/asap7/tpe/base
+  cp $flow_results/1_synth.odb $flow_results/1_synth.sdc $work/results/asap7/tpe/base/
+  make --no-print-directory -f $FLOW_HOME/Makefile FLOW_HOME=$FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk \
+    WORK_HOME=$PWD/$work NUM_CORES=1 TPE_CORE_WIDTH=$1 \
+    "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*" do-2_1_floorplan
+}
+step outline_wide_bad expect_failure "start utilization 40.4% is outside 50 to 56%" outline_bad 300.024
+step outline_off_grid_bad expect_failure "is not a multiple of 0.054 um" outline_bad 229.2
+
 step function function_verdict
 
 echo "=== summary"
