@@ -720,6 +720,12 @@ margin. Hold repair leaves both nets alone, so their hold must be met by the
 paths as built. Clock wires are estimated on M5 during repair and routed on
 M4 to M7.
 
+The SRAMs have a typical-only timing view, which the constraints use at
+every corner with a derate of 10% on its arcs. The slack of every path into
+or out of an SRAM is therefore an estimate at either corner, and so is every
+setup or hold slack of the whole block given in this plan and in the run
+records, since the worst path is taken over the SRAM paths as well.
+
 5.1 Clock tree
 --------------
 
@@ -818,8 +824,9 @@ early branch to a late one.
 5.2 Timing repair and routed ECO
 --------------------------------
 
-Setup is repaired in full twice: on the placed database with ideal clocks,
-and after the tree with propagated clocks, both with placement parasitics.
+The slack figures of this section are estimates (section 5). Setup is
+repaired in full twice: on the placed database with ideal clocks, and after
+the tree with propagated clocks, both with placement parasitics.
 Placement itself repairs only slew, capacitance and fanout, so the placed
 netlist keeps the gate sizes of synthesis, and its worst slack of
 -142.8 ps came from a few undersized gates on the parse loop. The repair on
@@ -978,10 +985,39 @@ because the default arrays stand 34 nm apart where the deck asks for 45 nm.
 ----------
 
 The block is fed from 6 x 4 bumps of 16 um on a 40 um checkerboard, VDD and
-VSS alternating. Each bump feeds the M7 straps of its rail under it, so each
-bump gives three feed points. The points are generated from the floorplan
-database and listed in the sign-off bump file. The static drop on each
-supply is at most 3% of the supply, with each SRAM taken at 3 mW.
+VSS alternating. Each bump feeds the three M7 straps of its rail under it
+at points 1 um apart over its height, 612 points on each rail. The points
+are generated from the floorplan database and listed in the sign-off bump
+file. The static drop on each supply is at most 3% of the supply, with each
+SRAM taken at 3 mW. The 3 mW is assumed, not taken from the macros, so
+every static drop and power figure of the block is an estimate.
+
+6.5 Metal stack
+---------------
+
+The seven-metal platform is derived from the kit's at build time. The
+derivation removes V7, M8, V8 and M9 with every via and via rule that uses
+one of them, from the technology LEF and from the RC, track and KLayout
+files, and links every other kit file unchanged. The kit's stack continues
+above M9 with the cut layer V9 and the top layer Pad, which the derivation
+does not list, so both stay. V9 joins M9 to Pad and is one of M9's vias,
+and Pad is left above M7 with nothing to connect to. The derived platform
+thus keeps two layers beyond what the requirement of a seven-metal stack
+allows. No design reason for keeping them was found.
+
+The kept V9 makes the route stage declare a via. V9 is the cut layer above
+M7 in the derived stack, and it has no via left, since its only via went
+with M9. The detailed router looks up the default via of the cut layer above
+each fixed M7 shape during track assignment, and crashed on the missing one
+(run 2026-12-23 trial route), with or without routing layer bounds. The
+route stage therefore adds a default via from M7 through V9 to Pad before
+detailed routing. It is never placed. The route log of run 2026-12-25 route
+with placement repair shows no shape on V9 or Pad and no via up from M7, and
+the hand-off GDS holds no shape above M7. Dropping V9 and Pad changes an
+input of every stage and reruns the flow from synthesis, which moves every
+result, so the platform was left as it is for two layers that carry
+nothing. Whether the router then runs without the declared via has not been
+tried.
 
 7. Verification
 ===============

@@ -37,9 +37,9 @@ repair; its sign-off run made the figures marked sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +0.09 ps (sign-off, every mode and corner); -58.7 ps routed before the ECO | sign-off, placement-repair route |
-| Placed slack goal | WNS no worse than -55 ps | -0.2 ps on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -142.8 ps before that repair | placement-repair route |
-| Hold at every corner | >= 0 | +4.6 ps at FF, both modes | sign-off, placement-repair route |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | estimated WNS +0.09 ps (sign-off, every mode and corner); -58.7 ps routed before the ECO | sign-off, placement-repair route |
+| Placed slack goal | WNS no worse than -55 ps | estimated -0.2 ps on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -142.8 ps before that repair | placement-repair route |
+| Hold at every corner | >= 0 | estimated +4.6 ps at FF, both modes | sign-off, placement-repair route |
 | Clock pin slew | <= 60 ps | passes (clocks, 16 of 16 items); worst leaf 29.5 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, placement-repair route |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | bench `workload` |
 | Table throughput | >= 450 operations per 1,000 cycles | 467 | bench `workload` |
@@ -51,11 +51,14 @@ repair; its sign-off run made the figures marked sign-off.
 | Start utilization | 53% | 52.9% (placed 54%, 57% routed) | placement-repair route |
 | Outline | 1.6:1, long edge south | core 229.18 x 143.37 um, die 233.50 x 147.69 um | placement-repair route |
 | SLVT share | <= 28% of instances | 14.6% (own check) | placement-repair route |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes; 2.22% on VSS, 1.72% on VDD | sign-off, placement-repair route |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | passes; estimated 2.22% on VSS, 1.72% on VDD | sign-off, placement-repair route |
 | Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes | placement-repair route |
 | Router DRC | 0 | 0 after eight passes | placement-repair route |
 | Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check, with clock wires) | placement-repair route |
 | Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 of 28 checks pass; rtl failed in the full run with the signature of two earlier full runs and passed all 7 items alone on the same inputs ('tool:' row in `signoff/pending`) | placement-repair route |
+
+Slack and IR drop are estimates, because the SRAMs are timed with a
+typical-only view at every corner and taken at an assumed 3 mW each.
 
 ## Use
 
