@@ -164,6 +164,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 # Timing views are written in one session a corner, because with both loaded
 # the fast view gets the slow clock-to-output. Their SDC has no driving cell,
 # which write_timing_model would count into every arc.
+# Each view is then read back by the tool that consumes it, and a view that
+# does not load fails the stage (summary in check_handoff.txt).
 HANDOFF := $(WORK_HOME)/handoff
 
 handoff: $(STAMPS)/handoff.done
@@ -182,6 +184,7 @@ $(STAMPS)/handoff.done: $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/tpe.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/tpe.v
 	cp $(RESULTS)/6_final.sdc $(HANDOFF)/tpe.sdc
+	bash $(ROOT)/scripts/check_handoff.sh --views $(HANDOFF) --platform $(PLATFORM)
 	touch $@
 
 # ----------------------------------------------------------------------------

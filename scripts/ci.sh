@@ -126,6 +126,36 @@ step floorplan_m9_bad expect_failure "FAIL routing layers" \
 step floorplan_ports_bad expect_failure "FAIL pin sides" \
   python3 scripts/check_floorplan.py --results $flow_results --ports tests/cases/check_floorplan/ports_swapped.txt
 
+# Hand-off check on small views, since CI builds no hand-off views. It reads
+# the derived platform, which the flow above has built.
+handoff_cases=tests/cases/check_handoff
+check_handoff() {
+  local name=$1
+  shift
+  bash scripts/check_handoff.sh --views $handoff_cases --out build/ci/handoff-$name "$@"
+}
+step handoff_small check_handoff small --lib $handoff_cases/tpe.lib --spef $handoff_cases/tpe.spef
+step handoff_lef_m8_bad expect_failure "undefined layer (M8)" \
+  check_handoff lef-m8 --only lef --lef $handoff_cases/tpe_m8.lef
+step handoff_lef_pad_bad expect_failure "tpe uses Pad above M7" \
+  check_handoff lef-pad --only lef --lef $handoff_cases/tpe_pad.lef
+step handoff_lef_core_bad expect_failure "tpe is CLASS CORE, not BLOCK" \
+  check_handoff lef-core --only lef --lef $handoff_cases/tpe_core.lef
+step handoff_lef_supply_bad expect_failure "no VDD pin of USE POWER" \
+  check_handoff lef-supply --only lef --lef $handoff_cases/tpe_no_supply.lef
+step handoff_lib_syntax_bad expect_failure "tpe_syntax.lib line 75, syntax error" \
+  check_handoff lib-syntax --only liberty --lib $handoff_cases/tpe_syntax.lib
+step handoff_lib_cell_bad expect_failure "no cell tpe in tpe_no_cell.lib" \
+  check_handoff lib-cell --only liberty --lib $handoff_cases/tpe_no_cell.lib
+step handoff_lib_pins_bad expect_failure "LEF signal pins not in tpe_pins.lib (ev_tvalid)" \
+  check_handoff lib-pins --only liberty --lib $handoff_cases/tpe_pins.lib
+step handoff_link_bad expect_failure "module AND2x9_ASAP7_75t_R not found" \
+  check_handoff link --only timing --netlist $handoff_cases/tpe_link.v --spef $handoff_cases/tpe.spef
+step handoff_spef_bad expect_failure "drivers on nets without parasitics (join/Y)" \
+  check_handoff spef --only timing --spef $handoff_cases/tpe_unannotated.spef
+step handoff_sdc_bad expect_failure "set_output_delay requires two positional arguments" \
+  check_handoff sdc --only timing --spef $handoff_cases/tpe.spef --sdc $handoff_cases/tpe_error.sdc
+
 step function function_verdict
 
 echo "=== summary"
