@@ -38,6 +38,47 @@ units are listed below.
    apb_regs          APB slave, handshake to the core, registers, counters      configuration in the core domain
    ================  =========================================================  ==================================
 
+1.1 Size
+--------
+
+The planned size is that of the synthesized netlist of the run "2026-12-25
+route with placement repair", with ``LANES`` at its minimum of 1: 60,303
+standard cells, of which 10,339 are flops. The ten SRAM macros are not
+counted. This replaces the estimate of about 49,000 cells that was made
+before the first synthesis. The table below gives the cells of each unit.
+The time base register (``time_window``) and the top level are listed
+apart.
+
+.. table:: Cells by unit, synthesized netlist
+
+   ================  ========  ========  =======
+   Unit                 Cells     Flops    Share
+   ================  ========  ========  =======
+   ingress                950       331     1.6%
+   ctx_mem              3,023       717     5.0%
+   parser              36,332     5,931    60.2%
+   extract_lane           729         0     1.2%
+   msg_queue            1,079       200     1.8%
+   cuckoo_table         9,031       888    15.0%
+   matcher              1,205       123     2.0%
+   aging_scan             485        70     0.8%
+   event_out            2,437       998     4.0%
+   apb_regs             4,741     1,029     7.9%
+   time_window            290        52     0.5%
+   top level                1         0     0.0%
+   **total**           60,303    10,339   100.0%
+   ================  ========  ========  =======
+
+``cuckoo_table``, ``matcher`` and ``event_out`` are synthesized as modules of
+their own, so their counts are exact. The rest of the design is flattened,
+and only its flops, clock gates and some nets keep the unit in their names.
+Every other cell is counted with the unit of the named net that it drives,
+or else with the unit of most of its loads. Logic that drives another unit
+over unnamed nets is therefore counted with the unit that reads it, and logic
+that reaches only ports or the three modules above is counted with the unit
+of its drivers. The table is written by ``scripts/unit_cells.py`` from the
+netlist.
+
 2. Function
 ===========
 
@@ -1363,4 +1404,5 @@ The bad cases are listed below.
    check_clock_tree.tcl  five delay cells ahead of the ``core_clk`` tree  insertion delay at SS
    check_vt_share.py     netlist with half its cells SLVT                 SLVT share
    check_gds_layers.py   GDS with a shape on M8                           layers above M7
+   hold_buffers.tcl      placed database, before any hold repair          no hold buffer
    ====================  ===============================================  ===========================
