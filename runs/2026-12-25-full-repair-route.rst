@@ -77,6 +77,11 @@ column before the count gives it.
    full             3,331       -11.8     -0.16     16         4,701         -56.6
    ===============  ==========  ========  ========  =========  ============  ============
 
+The hold buffer counts in this record are those of the repair's message
+(``RSZ-0032``), which counts only its last pass. The final netlist of the
+full run holds 8,316 hold buffers (record "Route with placement repair",
+correction).
+
 The repair's last line for the full run::
 
     final |  9 |  714 |  54 |  4 |  79 | +0.1% | -11.763 | -71.9 | -163.7 | 16 | u_parser.src_rem\[10\]$_DFF_P_/D

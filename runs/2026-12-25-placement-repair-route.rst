@@ -63,8 +63,9 @@ early sign-off run, the floorplan check and the supply check passed::
 
 The tree step took 33:07 at 8 threads, of which the setup repair took
 1,363 s against 3,331 s in the earlier run, and ended at -4.9 ps with 12
-endpoints failing, against -11.8 ps and 16. Hold repair added 3,271 buffers
-against 4,701. The leaf rule reworked 82 leaf nets with 17 buffers::
+endpoints failing, against -11.8 ps and 16. Hold repair reported 3,271
+buffers against 4,701, but that message counts only its last pass (see the
+correction below). The leaf rule reworked 82 leaf nets with 17 buffers::
 
     final |  7 |  314 |  44 |  1 |  61 | +0.0% | -4.944 | -48.6 | -21.3 | 12 | u_parser.src_rem\[10\]$_DFF_P_/D
     [INFO RSZ-0032] Inserted 3271 hold buffers.
@@ -91,7 +92,7 @@ repair, with placement parasitics. The table gives the stages of this run.
    ================  ==========  ===========  ==========  ==========  ===============================
    placement         13:22       1.8 GB       -142.8      -32.1       earlier run, reused
    placement repair  about 4:00  --           -0.2        0.000       17,686 um2, 54%
-   tree              33:07       2.1 GB       -4.9        -0.021      hold +8.0 ps, 3,271 buffers
+   tree              33:07       2.1 GB       -4.9        -0.021      hold +8.0 ps, 7,024 buffers
    grt               11:07       3.3 GB       -60.3       -7.45       609 hold buffers, 13 slew
                                                                       buffers on 9 nets, no
                                                                       overflow, 689,242 um
@@ -219,6 +220,18 @@ skew, which stands on a row in ``signoff/pending``::
     clock_leaves       PASS  clock leaves TT: 0 of 759 leaf nets over 50 ps, worst 29.5 ps, 10339 flops, global route parasitics
     vt_share           PASS  vt_share: SLVT 14.6% of instances (limit 28%)
     gds_layers         PASS  gds_layers: no shape on V7, M8, V8 or M9 in tpe
+
+Correction
+~~~~~~~~~~
+
+The hold buffer counts above were first taken from the repair's message
+(``RSZ-0032 Inserted 3271 hold buffers``). Hold repair made several passes,
+and the message counts only the last one. The databases hold 7,024 hold
+buffers after the tree (``4_cts.odb``, none in the database before the
+repair) and 7,633 in the final netlist, 609 of them from global route, as
+``scripts/hold_buffers.tcl`` counts them. That is 10.8% of the 70,476 logic
+cells, not 6%. The earlier route's 4,701 came from the same message; its
+final netlist holds 8,316 hold buffers.
 
 8 Not run
 ---------
