@@ -311,6 +311,12 @@ foreach entry $::tpe_sram_clocks {
 }
 global_connect
 
+# The moved and added clock buffers are legalized before the tree is timed,
+# so that the trim and the repair below see them where they stay. Legalized
+# only after the repair, they shifted clock arrivals enough to leave 13 hold
+# endpoints at FF below zero (worst -6.1 ps) that the repair had cleared.
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
@@ -330,9 +336,8 @@ source $::env(TPE_SDC)
 # arrival of its clock is removed, unless a flop under that net arrives in the
 # earlier half of the clock's spread. Arrivals are read at the slow corner,
 # and a clock that spreads less than 20 ps (apb_clk) is left as built. On the
-# tree of the route with placement repair this removed 11 dummies below
-# clkbuf_4_11_0_core_clk_regs and clkbuf_4_12_0_core_clk_regs, and the latest
-# arrival went from 433 to 430 ps at SS and from 284 to 282 ps at FF.
+# tree of the route with placement repair this removed six dummies below
+# clkbuf_4_12_0_core_clk_regs, on the far-west leaves.
 estimate_parasitics -placement
 set late_window 5.0
 
