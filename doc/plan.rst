@@ -843,12 +843,44 @@ which does not. The table below gives the arrivals by branch at SS.
    ===========================================  =====  =============  =========
 
 The early end at both corners is the first leaves of the parser stage 1 and
-matcher record branches. The late end is four leaves of ungated registers
+matcher record branches. The late end was four leaves of ungated registers
 near the west edge (the core side of the APB handshake and some parser
-stage 2 continuation registers), which hang 72 to 111 um from the one tree
-buffer above them, and the leaves of the ingress tail branch that the leaf
-rule split. Moving the far leaves or
-delaying the early branches by one buffer was not tried in the flow.
+stage 2 continuation registers), which hung 73 to 112 um from the one tree
+buffer above them, and the leaves of the ingress tail branch, which the leaf
+rule had split by count into five copies for 13 flops within 7 x 4 um, each
+about 70 um from its upper buffer. Three steps after the tree close the gap:
+
+- A wide leaf net of a small branch is cut at the widest gap between its
+  flops along the longer side, not at the median, so compact clusters stay
+  on one buffer.
+- In the large branches, a buffer of the last level whose loads reach more
+  than 40 um is moved, with its dummy loads, to the centre of its loads. Its
+  input wire grows by about as much, but carries one pin instead of several.
+- The reworked buffers are legalized, and the dummy loads on the clock paths
+  of flops within 5 ps of the latest arrival at SS are removed, unless a flop
+  under the same net lies in the earlier half of the spread.
+
+The table gives the tree with and without the three steps, measured with the
+clock wires on the tree stage's database of the same placement.
+
+.. table:: Tree rework, same placement, clock tree check
+
+   =========================  ===========  =======================
+   Figure                     As built     With the rework
+   =========================  ===========  =======================
+   skew at SS (ps)            49           41 (389 to 430)
+   skew at FF (ps)            46           35 (247 to 282)
+   insertion at SS (ps)       438          430
+   leaf copies added          17           7
+   dummy loads removed        0            6
+   =========================  ===========  =======================
+
+The figures with the rework come from the tree stage at 4 threads (record
+"Tree rework"); the route that signed off release 1.0 was built without it.
+Smaller buffers on the earliest leaves made them earlier, not later, because
+a smaller buffer has less intrinsic delay at a light load, and moving every
+last-level buffer, the small branches' too, stretched the nets above the
+ingress and parser leaves and took SS skew to 45 to 52 ps.
 
 Until that run, the clock tree check estimated the parasitics before it
 propagated the clocks, and the estimate gives the clock nets of an ideal
@@ -889,6 +921,39 @@ which read -4 ns at both of its timing-driven iterations on this design,
 while no path of the placed result is worse than about -150 ps. The parse
 loop's nets then got a weight of 1.14 at most against the stock maximum of
 1.9, so the maximum is set to 20, which gave the loop's nets about 4.
+
+Hold is repaired after the tree and again at global route, and the buffers
+it adds are counted on the final database by ``scripts/hold_buffers.tcl``.
+The repair's own message counts only its last pass, so the databases are
+read instead. The table gives the count by path class for the route of
+release 1.0 (run 2026-12-25 sign-off from a clean checkout), at FF with the
+final extraction.
+
+.. table:: Hold buffers by path class, release 1.0
+
+   =============================  =======  ======  ====  =====
+   Class                          Mode     Tree    GRT   Total
+   =============================  =======  ======  ====  =====
+   scan shift (into an SI pin)    shift    5,473   533   6,006
+   SRAM outputs                   func     0       0     0
+   functional                     func     1,551   76    1,627
+   total                                   7,024   609   7,633
+   =============================  =======  ======  ====  =====
+
+The 7,633 buffers are 10.8% of the 70,476 logic cells. Scan shift takes
+79% of them, because the chains are stitched by location alone
+(``flow/scan_stitch.tcl``), so 57% of the links change leaf, and a link
+between two branches sees the 5% derate on the unshared part of both clock
+paths as well as the skew. The 3,112 links between branches carry 4,862
+buffers, the 2,761 between leaves of one branch 1,086, and the 4,450 within
+one leaf 4. Ordering each strip by branch and leaf ahead of location would
+leave about one crossing a leaf, so most of the scan buffers would go, at
+the price of longer chain wires. That estimate was not measured, and the
+chain order is unchanged. The functional class is mostly the ingress and
+time-base inputs (891), whose minimum input delay of 0 ps lies at the mean
+clock arrival, and the parser's flop-to-flop paths (411). No SRAM output
+path needs a buffer, because the SRAM's clock-to-output of 218 ps exceeds
+the early tap.
 
 Setup, hold and slew get one scripted ECO on the routed database before the
 finishing steps. It changes only the threshold-voltage flavour of cells. The

@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. 2026-12-25-tree-rework.rst : clock tree rework for skew at FF
+.. ===========================================================================
+
+Tree rework
+===========
+
+1 Cause
+-------
+
+The tree of the route with placement repair spread 46 ps at FF against the
+plan's 40 ps (plan section 5.1), with 49 ps at SS. Two groups of leaves made
+the late end:
+
+- ``clkbuf_4_12_0_core_clk_regs``, the last H-tree buffer over the west
+  edge of the ungated registers, fed four leaf buffers 73 to 112 um away.
+  The tree builder stops the H-tree once a region holds 15 clusters or
+  fewer, wherever the clusters lie.
+- The leaf rule of ``flow/cts_finish.tcl`` halved wide leaf nets of small
+  branches by count. On the ingress tail branch that put five BUFx24 copies
+  on 13 flops within 7 x 4 um, each about 70 um from its upper buffer, whose
+  net then carried 14 fF of buffer pins.
+
+The rule also looked for the clock ports' nets by the port's signal type,
+which the database gives as SIGNAL, so the ungated register tree was never
+among its branches. The leaf rework itself did not change (82 nets) once
+the nets were found by their own type.
+
+2 Fix
+-----
+
+``flow/cts_finish.tcl`` now cuts a wide leaf at the widest gap between its
+flops, moves a last-level buffer of a large branch whose loads reach more
+than 40 um to the centre of its loads, legalizes the reworked buffers, and
+removes the dummy loads (``clkload``) on the clock paths of flops within
+5 ps of the latest arrival at SS, unless a flop under the same net lies in
+the earlier half of the spread. It adds no clock buffer. Two other moves
+were tried on the tree alone and dropped: smaller buffers on the earliest
+leaves made them earlier (-5.2 ps with BUFx12f at FF), and moving every
+last-level buffer took SS skew to 45 to 52 ps. Legalizing only after repair,
+as in a first version, moved cells up to 11.3 um and left 13 scan-shift
+hold endpoints at FF below zero (-6.12 ps) after the stage.
+
+3 Run
+-----
+
+The tree and global route were run on the placed database of the release
+run (the same as that of the route with placement repair, byte for byte)
+with the committed files and the pinned thread counts (``make grt`` in a
+folder holding that run's stages up to placement repair; only the tree's
+inputs had changed). The clock tree and leaf checks read::
+
+    PASS core_clk insertion SS: 430 ps at most (mean 406) over 10256 flops, limit 450, 10 SRAMs 372 to 407 ps
+    PASS core_clk skew SS: 41 ps (389 to 430, 98% of flops within 392 to 426), limit 60
+    PASS core_clk insertion FF: 282 ps at most (mean 261) over 10256 flops, limit 300, 10 SRAMs 239 to 272 ps
+    PASS core_clk skew FF: 35 ps (247 to 282, 98% of flops within 251 to 279), limit 40
+    PASS clock leaves TT: 0 of 749 leaf nets over 50 ps, worst 30.0 ps, 10339 flops, global route parasitics
+
+The tree stage's log::
+
+    tpe clock tree: 6 dummy loads removed
+    [INFO RSZ-0032] Inserted 3386 hold buffers.
+    worst slack max 0.03
+    worst slack min 9.01
+
+.. table:: Tree and global route, same placement, SS setup and FF hold
+
+   ===================================  ======================  ===============
+   Figure                               Release 1.0 tree        Tree rework
+   ===================================  ======================  ===============
+   tree stage wall time (8 threads)     27:03                   16:02
+   setup WNS after the tree (ps)        -4.9                    +0.03
+   hold WNS after the tree (ps)         +8.0                    +9.0
+   hold buffers, last pass message      3,271                   3,386
+   skew SS / FF (ps)                    49 / 46                 41 / 35
+   insertion SS / FF (ps)               438 / 293               430 / 282
+   worst leaf slew at GRT, TT (ps)      29.5                    30.0
+   setup WNS / TNS at GRT (ps / ns)     -60.3 / -7.45           -68.2 / -5.25
+   GRT hold buffers                     609                     692
+   GRT overflow                         0                       0
+   ===================================  ======================  ===============
+
+The parse loop's path reads 8 ps worse at global route, while the total
+negative slack is 30% smaller. On the release route the ECO took -58.7 ps
+after routing to +0.1 ps.
+
+.. image:: img/2026-12-25-tree-rework-grt.png
+
+4 Not run
+---------
+
+Detailed routing of this tree was started after global route at the lowest
+scheduling priority beside the release sign-off run, and was stopped after
+16 minutes (30% of the first pass), when the two together left 8 GB of the
+machine's memory free, so that the sign-off run would not share the machine.
+Neither routing, the ECO, sign-off nor the own checks of a final database
+were run on this tree, so the fix is in the flow but not yet signed off, and
+the release 1.0 route does not contain it.
