@@ -42,13 +42,15 @@ run() {
 # Sign-off verdict
 # ----------------------------------------------------------------------------
 
+# Only SIGNOFF PASS counts. OPEN also exits 0, with failures on pending rows.
 if [ -f "$out/signoff.status" ]; then
   status=$(cat "$out/signoff.status")
   verdict_line=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$out/signoff.log" | tail -1)
   [ -n "$verdict_line" ] || verdict_line="no verdict line in $out/signoff.log"
-  printf '%-18s %s  %s (exit %s)\n' "signoff" "$([ "$status" = 0 ] && echo PASS || echo FAIL)" \
-    "$verdict_line" "$status" | tee -a "$summary"
-  [ "$status" = 0 ] || failed=$((failed + 1))
+  signed=FAIL
+  [ "$status" = 0 ] && [[ $verdict_line == "SIGNOFF PASS"* ]] && signed=PASS
+  printf '%-18s %s  %s (exit %s)\n' "signoff" "$signed" "$verdict_line" "$status" | tee -a "$summary"
+  [ "$signed" = PASS ] || failed=$((failed + 1))
 fi
 
 # ----------------------------------------------------------------------------
