@@ -15,12 +15,12 @@ each 100GbE port, each fed by the flow engine of its port on the south edge
 and programmed over APB on the west edge. Ports, registers and event records
 are given in the interface document, and the design in the plan.
 
-The figures below come from the latest route, run 2026-12-25 route with
-placement repair, and from the sign-off run of that route, unless another
-run is named. They will change with the release route. That sign-off run
-ended SIGNOFF FAIL with 27 of 28 checks passing, so the block is not signed
-off. The rtl check failed in the full run and passed all its items when run
-alone on the same inputs.
+The figures below come from release 1.0 (run 2026-12-25 release 1.0), whose
+databases are byte for byte those of the run 2026-12-25 route with placement
+repair, and from its sign-off run, unless another run is named. That
+sign-off run ended SIGNOFF OPEN with 28 of 29 checks passing, so the block
+is not signed off. The rtl check fails in every full run of these databases
+and passes all its items when run alone on the same inputs.
 
 2. Outline and pins
 ===================

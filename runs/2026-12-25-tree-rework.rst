@@ -86,13 +86,46 @@ after routing to +0.1 ps.
 
 .. image:: img/2026-12-25-tree-rework-grt.png
 
-4 Not run
+4 Route
+-------
+
+Once the release sign-off run had reached its Verilator builds and left the
+machine at a load of about 2, the tree was routed (``make final``, at the
+lowest scheduling priority, 38:56 for detailed routing) and the own checks
+were run on its final database. The ECO took the routed slack at SS from
+-70.7 ps to +0.05 ps with 1,080 swaps, and no slew pin needed a load swap.
+
+.. table:: Routed, release 1.0 tree against the tree rework
+
+   ===================================  ======================  ===============
+   Figure                               Release 1.0 tree        Tree rework
+   ===================================  ======================  ===============
+   router violations, first pass        36,476                  35,896
+   router violations, last pass         0                       0
+   setup WNS before the ECO (ps)        -58.7                   -70.7
+   setup WNS after the ECO (ps)         +0.1                    +0.05
+   hold after the ECO, FF (ps)          +5.1                    +4.3
+   ECO swaps                            1,368                   1,080
+   hold buffers in the final netlist    7,633                   7,489
+   design area with macros (um2)        18,765                  18,747
+   wire length (um)                     561,864                 562,323
+   ===================================  ======================  ===============
+
+All own checks pass on it::
+
+    clock_tree_ss      PASS  core_clk insertion SS: 430 ps at most ...; core_clk skew SS: 41 ps (389 to 430, ...), limit 60
+    clock_tree_ff      PASS  core_clk insertion FF: 282 ps at most ...; core_clk skew FF: 35 ps (247 to 282, ...), limit 40
+    clock_leaves       PASS  clock leaves TT: 0 of 749 leaf nets over 50 ps, worst 30.0 ps, 10339 flops, global route parasitics
+    scan_shift         PASS  shift: 16 chains, 10339 flops, core chains 683 to 686, APB chain 83, 1572 cycles of random data matched
+    floorplan, supply, xprop, vt_share (SLVT 14.2%), gds_layers: PASS
+
+SIGNOFF_TIMING
+
+5 Not run
 ---------
 
-Detailed routing of this tree was started after global route at the lowest
-scheduling priority beside the release sign-off run, and was stopped after
-16 minutes (30% of the first pass), when the two together left 8 GB of the
-machine's memory free, so that the sign-off run would not share the machine.
-Neither routing, the ECO, sign-off nor the own checks of a final database
-were run on this tree, so the fix is in the flow but not yet signed off, and
-the release 1.0 route does not contain it.
+A first start of detailed routing, beside the release sign-off run while
+that run still had all its checks going, was stopped after 16 minutes,
+when the two together left 8 GB of the machine's memory free. The full
+sign-off run was not made on this route, so the fix is in the flow but not
+signed off, and the release 1.0 route does not contain it.

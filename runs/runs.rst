@@ -103,6 +103,15 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-25  route with placement repair      final,       +0.1      0          +4.6    0         0      18,765 um2
                (41d3a36), rtl failed in the     sign-off                          ps                       with macros,
                full run, passed alone                                                                      57%
+   2026-12-25  release 1.0 (7b4cc90), one       final,       +0.087    0          +4.6    0         0      18,765 um2
+               make signoff from a clean        sign-off                          ps                       with macros,
+               checkout, SIGNOFF OPEN (rtl)                                                                57%
+   2026-12-25  tree rework, not signed off      clock tree   +0.03     --         +9.0    --        --     --
+                                                                                  ps
+   2026-12-25  tree rework, not signed off      global       -68       -5.25      --      0         --     --
+                                                route
+   2026-12-25  tree rework, not signed off      final, own   +0.05     0          +4.3    0         0      18,747 um2
+                                                checks                            ps                       with macros
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -115,6 +124,7 @@ the threshold-voltage ECO", "RTL without constant registers", "Route of
 the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
 second step", "Route of the parse loop change", "Route with the second leaf
 rule", "Parse loop, third step", "Route with full repair after the
-tree" and "Route with placement repair". The figures
+tree", "Route with placement repair", "Release 1.0: sign-off from a clean
+checkout" and "Tree rework". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
