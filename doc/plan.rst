@@ -843,44 +843,41 @@ which does not. The table below gives the arrivals by branch at SS.
    ===========================================  =====  =============  =========
 
 The early end at both corners is the first leaves of the parser stage 1 and
-matcher record branches. The late end was four leaves of ungated registers
+matcher record branches. The late end is four leaves of ungated registers
 near the west edge (the core side of the APB handshake and some parser
-stage 2 continuation registers), which hung 73 to 112 um from the one tree
+stage 2 continuation registers), which hang 73 to 112 um from the one tree
 buffer above them, and the leaves of the ingress tail branch, which the leaf
-rule had split by count into five copies for 13 flops within 7 x 4 um, each
-about 70 um from its upper buffer. Three steps after the tree close the gap:
+rule splits by count into five copies for 13 flops within 7 x 4 um, each
+about 70 um from its upper buffer.
 
-- A wide leaf net of a small branch is cut at the widest gap between its
-  flops along the longer side, not at the median, so compact clusters stay
-  on one buffer.
-- In the large branches, a buffer of the last level whose loads reach more
-  than 40 um is moved, with its dummy loads, to the centre of its loads. Its
-  input wire grows by about as much, but carries one pin instead of several.
-- The reworked buffers are legalized, and the dummy loads on the clock paths
-  of flops within 5 ps of the latest arrival at SS are removed, unless a flop
-  under the same net lies in the earlier half of the spread.
+The limits are read with placement parasitics, the tree's own estimate. The
+same check with the final extraction in their place gives other figures,
+listed below for the release 1.0 tree and for a rework of the tree (record
+"Tree rework"). The rework cut wide leaves at the widest gap between flops,
+moved the last-level buffers of the large branches whose loads reached more
+than 40 um to the centre of their loads, and removed dummy loads on the
+latest flops. It met the FF limit on the estimate and missed both limits
+once routed. Each moved buffer's input wire grew by about as much as its
+loads' wires shrank, and the likely cause is that the routed clock wire is
+slower than the M5 estimate, so that the longer upper wires cost more than
+the estimate shows; the routed paths were not traced one by one. The rework
+is therefore not in the flow.
 
-The table gives the tree with and without the three steps, measured with the
-clock wires on the tree stage's database of the same placement.
+.. table:: Clock skew, release 1.0 tree and the withdrawn rework
 
-.. table:: Tree rework, same placement, clock tree check
+   =========================  ==============  ==============
+   Figure (ps)                Release 1.0     Tree rework
+   =========================  ==============  ==============
+   skew SS, estimate          49              41
+   skew FF, estimate          46              35
+   skew SS, final extraction  54              66
+   skew FF, final extraction  40              51
+   insertion SS, estimate     438             430
+   =========================  ==============  ==============
 
-   =========================  ===========  =======================
-   Figure                     As built     With the rework
-   =========================  ===========  =======================
-   skew at SS (ps)            49           41 (389 to 430)
-   skew at FF (ps)            46           35 (247 to 282)
-   insertion at SS (ps)       438          430
-   leaf copies added          17           7
-   dummy loads removed        0            6
-   =========================  ===========  =======================
-
-The figures with the rework come from the tree stage at 4 threads (record
-"Tree rework"); the route that signed off release 1.0 was built without it.
-Smaller buffers on the earliest leaves made them earlier, not later, because
-a smaller buffer has less intrinsic delay at a light load, and moving every
-last-level buffer, the small branches' too, stretched the nets above the
-ingress and parser leaves and took SS skew to 45 to 52 ps.
+A fix must hold on the routed tree as well as on the estimate. Smaller
+buffers on the earliest leaves made them earlier, not later, because a
+smaller buffer has less intrinsic delay at a light load.
 
 Until that run, the clock tree check estimated the parasitics before it
 propagated the clocks, and the estimate gives the clock nets of an ideal

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_finish.tcl : tree rework, SRAM clocks, repair after the tree
+# cts_finish.tcl : leaf nets, SRAM clocks, repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -37,8 +37,8 @@ proc branch_flops {root} {
 # its flops, and the flops are bounded by count alone. One BUFx24 on 14 flops
 # over 70 x 51 um gave 87 ps of clock pin slew at TT against the 60 ps limit.
 # In branches of 200 flops or fewer, every leaf net that spans more than 40 um
-# (half perimeter, with its buffer) is cut into groups of flops at the widest
-# gap along the longer side. The leaf buffer moves to the centre of the first
+# (half perimeter, with its buffer) is cut into groups of flops by halving
+# along the longer side. The leaf buffer moves to the centre of the first
 # group, with the tree's dummy loads (clkload), and each other group gets a
 # copy of the buffer at its centre, fed from the same upper net, so that no
 # flop moves down a level. The clustered leaves of the large branches are left
@@ -49,12 +49,6 @@ proc branch_flops {root} {
 # flops within 6 um sat 30 um from their BUFx24 (37.5 um with the buffer) and
 # read 94 ps at global route. So every leaf net over 20 um gets its buffer
 # moved to its flops, and only those over 40 um among the flops are split.
-#
-# The cut is made at the widest gap rather than at the median, because halving
-# by count cut compact clusters apart. On the tree of the route with placement
-# repair it gave five copies for 13 ingress tail flops within 7 x 4 um, each
-# about 70 um from the upper buffer, whose net they loaded with 14 fF of pins,
-# and those flops were among the latest of the tree at FF.
 set leaf_limit [expr {40 * $dbu}]
 set leaf_reach [expr {20 * $dbu}]
 
@@ -64,37 +58,22 @@ proc split_sinks {sinks limit} {
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {[llength $sinks] < 2 || $width + $height <= $limit} { return [list $sinks] }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                 [split_sinks [lrange $sorted $cut end] $limit]]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
 }
 
-# The clock ports are typed SIGNAL in the database, so their nets are
-# recognized by the net type.
 set branch_roots [lmap bterm [$block getBTerms] {
-  expr {[[$bterm getNet] getSigType] eq "CLOCK" ? [$bterm getNet] : [continue]}
+  expr {[$bterm getSigType] eq "CLOCK" ? [$bterm getNet] : [continue]}
 }]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend branch_roots [[$inst findITerm GCLK] getNet] }
 }
 set small_leaves {}
-set large_roots  {}
 foreach root $branch_roots {
   set flops [branch_flops $root]
-  if {[llength $flops] > 200} {
-    lappend large_roots $root
-    continue
-  }
+  if {[llength $flops] > 200} continue
   foreach iterm $flops { dict set small_leaves [[$iterm getNet] getName] 1 }
 }
 
@@ -156,84 +135,6 @@ foreach entry $wide_leaves {
     $old_span [llength $groups] [expr {double([$box dx] + [$box dy]) / $dbu}]]
 }
 puts "tpe clock tree: [llength $wide_leaves] leaf nets reworked, $split_count buffers added"
-
-# ----------------------------------------------------------------------------
-# Far leaves of the large branches
-# ----------------------------------------------------------------------------
-
-# The H-tree of a large branch stops once a region holds 15 clusters or fewer,
-# and its last buffer then feeds their leaf buffers wherever the clusters lie.
-# On the ungated register tree, clkbuf_4_12_0_core_clk_regs fed four leaves at
-# the west edge from 73 to 112 um away, and their flops were the latest of the
-# tree at FF. A buffer of the last level whose loads reach more than 40 um is
-# moved, with its dummy loads, to the centre of its loads' bounding box. Its
-# input wire grows by about the same length, but that wire carries one buffer
-# pin instead of several.
-set far_limit [expr {40 * $dbu}]
-
-proc drives_flops {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-
-set moved_count 0
-foreach root $large_roots {
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set loads   {}
-    set dummies {}
-    set last_level 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match clkload* [$inst getName]]} {
-        lappend dummies $inst
-        continue
-      }
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-        set last_level 0
-        continue
-      }
-      lappend loads $iterm
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [drives_flops $output]} continue
-      set last_level 0
-      lappend nets $output
-    }
-
-    set driver [$net getFirstOutput]
-    if {!$last_level || ![llength $loads] || $driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
-
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    lassign [$driver getAvgXY] found x0 y0
-    set reach 0
-    foreach x $xs y $ys { set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}] }
-    if {$reach <= $far_limit} continue
-
-    set master [$buffer getMaster]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
-    lassign [$buffer getLocation] old_x old_y
-    $buffer setLocation $x $y
-    foreach dummy $dummies { $dummy setLocation $x $y }
-    incr moved_count
-    puts [format "tpe clock tree: %s reached %.1f um, moved %.1f um" [$buffer getName] \
-      [expr {double($reach) / $dbu}] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
-  }
-}
-puts "tpe clock tree: $moved_count buffers of the large branches moved to their leaves"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins one level above the register leaves
@@ -311,12 +212,6 @@ foreach entry $::tpe_sram_clocks {
 }
 global_connect
 
-# The moved and added clock buffers are legalized before the tree is timed,
-# so that the trim and the repair below see them where they stay. Legalized
-# only after the repair, they shifted clock arrivals enough to leave 13 hold
-# endpoints at FF below zero (worst -6.1 ps) that the repair had cleared.
-detailed_placement
-
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
@@ -324,104 +219,6 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(TPE_SDC)
-
-# ----------------------------------------------------------------------------
-# Dummy loads on the latest paths
-# ----------------------------------------------------------------------------
-
-# The tree builder sets its dummy loads (clkload) to balance the tree as it
-# built it. The leaf rework, the moves above and the SRAM buffers change the
-# loads afterwards, so on the paths to the latest flops the dummies only add
-# skew. Every dummy load on the clock path of a flop within 5 ps of the latest
-# arrival of its clock is removed, unless a flop under that net arrives in the
-# earlier half of the clock's spread. Arrivals are read at the slow corner,
-# and a clock that spreads less than 20 ps (apb_clk) is left as built. On the
-# tree of the route with placement repair this removed six dummies below
-# clkbuf_4_12_0_core_clk_regs, on the far-west leaves.
-estimate_parasitics -placement
-set late_window 5.0
-
-proc clock_input {inst} {
-  foreach pin {A CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} { return $iterm }
-  }
-  return "NULL"
-}
-
-set flop_arrivals {}
-set clock_early   {}
-set clock_late    {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-  set pin [sta::find_pin "[$inst getName]/CLK"]
-  set clock [lindex [get_name [get_property $pin clocks]] 0]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$clock eq "" || ![string is double -strict $arrival]} continue
-  dict set flop_arrivals $inst [list $clock $arrival]
-  if {![dict exists $clock_early $clock] || $arrival < [dict get $clock_early $clock]} { dict set clock_early $clock $arrival }
-  if {![dict exists $clock_late $clock]  || $arrival > [dict get $clock_late $clock]}  { dict set clock_late  $clock $arrival }
-}
-
-proc earliest_below {net flop_arrivals} {
-  set earliest ""
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $flop_arrivals $inst]} {
-        set arrival [lindex [dict get $flop_arrivals $inst] 1]
-        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
-        continue
-      }
-      foreach pin {Y GCLK} {
-        set output [$inst findITerm $pin]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $earliest
-}
-
-set late_dummies {}
-dict for {inst entry} $flop_arrivals {
-  lassign $entry clock arrival
-  set late [dict get $clock_late $clock]
-  if {$late - [dict get $clock_early $clock] < 4 * $late_window} continue
-  if {$arrival < $late - $late_window} continue
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
-        dict set late_dummies [$iterm getInst] [list $net $clock]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set input [clock_input [$driver getInst]]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-}
-
-set trimmed 0
-dict for {dummy entry} $late_dummies {
-  lassign $entry net clock
-  set early [dict get $clock_early $clock]
-  set middle [expr {($early + [dict get $clock_late $clock]) / 2}]
-  if {[earliest_below $net $flop_arrivals] < $middle} continue
-  puts "tpe clock tree: dummy load [$dummy getName] on [$net getName] removed"
-  odb::dbInst_destroy $dummy
-  incr trimmed
-}
-dict for {clock late} $clock_late {
-  puts [format "tpe clock tree: %s arrives %.1f to %.1f ps before the trim" $clock [dict get $clock_early $clock] $late]
-}
-puts "tpe clock tree: $trimmed dummy loads removed"
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew of the built tree

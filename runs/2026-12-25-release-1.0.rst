@@ -128,8 +128,10 @@ passes that line only on SIGNOFF PASS::
     vt_share           PASS  vt_share: SLVT 14.6% of instances (limit 28%)
     gds_layers         PASS  gds_layers: no shape on V7, M8, V8 or M9 in tpe
 
-The tree rework (record "Tree rework") takes the FF skew of the same
-placement to 35 ps, but it came after this run and is not in release 1.0.
+With the final extraction in place of the estimate, the same tree reads
+40 ps at FF and 54 ps at SS (record "Tree rework", section 5). A tree
+rework that met the FF limit on the estimate made the routed tree worse and
+was withdrawn.
 
 4 Hand-off views
 ----------------
@@ -248,8 +250,6 @@ the runs of the check on its own standing in.
 8 Not run
 ---------
 
-- The tree rework of plan section 5.1 is not in this release; its route is
-  in record "Tree rework" and was not signed off.
 - The hand-off views were not read back at a chip top.
 - The bad cases of the checks added after commit 7b4cc90 (outline guard,
   hand-off views, hold buffer count) ran alone, not in a CI run.

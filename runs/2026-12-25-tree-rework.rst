@@ -5,6 +5,9 @@
 Tree rework
 ===========
 
+The rework below met the FF skew limit on the tree's estimate, and made the
+routed tree worse at both corners (section 5), so it was withdrawn.
+
 1 Cause
 -------
 
@@ -29,12 +32,12 @@ the nets were found by their own type.
 2 Fix
 -----
 
-``flow/cts_finish.tcl`` now cuts a wide leaf at the widest gap between its
-flops, moves a last-level buffer of a large branch whose loads reach more
-than 40 um to the centre of its loads, legalizes the reworked buffers, and
-removes the dummy loads (``clkload``) on the clock paths of flops within
+The rework made ``flow/cts_finish.tcl`` cut a wide leaf at the widest gap
+between its flops, move a last-level buffer of a large branch whose loads reach more
+than 40 um to the centre of its loads, legalize the reworked buffers, and
+remove the dummy loads (``clkload``) on the clock paths of flops within
 5 ps of the latest arrival at SS, unless a flop under the same net lies in
-the earlier half of the spread. It adds no clock buffer. Two other moves
+the earlier half of the spread. It added no clock buffer. Two other moves
 were tried on the tree alone and dropped: smaller buffers on the earliest
 leaves made them earlier (-5.2 ps with BUFx12f at FF), and moving every
 last-level buffer took SS skew to 45 to 52 ps. Legalizing only after repair,
@@ -119,13 +122,37 @@ All own checks pass on it::
     scan_shift         PASS  shift: 16 chains, 10339 flops, core chains 683 to 686, APB chain 83, 1572 cycles of random data matched
     floorplan, supply, xprop, vt_share (SLVT 14.2%), gds_layers: PASS
 
-SIGNOFF_TIMING
+The sign-off command's timing group (``signoff run --only timing``) passed
+all 8 of its checks on this route: setup +0.047 ps at SS, hold +4.256 ps at
+FF, clock pin slew 29.3 ps at TT. Its clock skew figure, however, read
+63.7 ps against 48.6 ps on the release route, and its worst port skew of
+``core_clk`` at SS 40.7 ps against 28.8 ps.
 
-5 Not run
+5 Routed skew
+-------------
+
+The clock tree check reads placement parasitics, as the plan's limits are
+defined. Run once more with the final extraction in place of the estimate
+(a copy of the check with ``read_spef``, not committed), it gives::
+
+    release 1.0  FF: core_clk skew FF: 40 ps (229 to 269, 98% of flops within 234 to 266), limit 40
+    release 1.0  SS: core_clk skew SS: 54 ps (352 to 406, 98% of flops within 357 to 398), limit 60
+    tree rework  FF: FAIL core_clk skew FF: 51 ps (232 to 283, 98% of flops within 236 to 268), limit 40
+    tree rework  SS: FAIL core_clk skew SS: 66 ps (355 to 421, 98% of flops within 361 to 404), limit 60
+
+So the rework improved the estimate and made the routed tree worse, at
+both corners, while the release tree meets both limits once routed. Each
+moved buffer's input wire grew by about as much as its loads' wires shrank;
+the routed clock wires are likely slower than the M5 estimate, so that the
+longer upper wires cost more than the estimate shows. The routed paths were
+not traced one by one. The rework was taken out of the flow again, and
+``flow/cts_finish.tcl`` is that of release 1.0. It counts as the first of
+the attempts on the FF skew; the next must be judged on the routed tree too.
+
+6 Not run
 ---------
 
 A first start of detailed routing, beside the release sign-off run while
 that run still had all its checks going, was stopped after 16 minutes,
 when the two together left 8 GB of the machine's memory free. The full
-sign-off run was not made on this route, so the fix is in the flow but not
-signed off, and the release 1.0 route does not contain it.
+sign-off run was not made on this route.

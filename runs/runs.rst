@@ -106,12 +106,12 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-25  release 1.0 (7b4cc90), one       final,       +0.087    0          +4.6    0         0      18,765 um2
                make signoff from a clean        sign-off                          ps                       with macros,
                checkout, SIGNOFF OPEN (rtl)                                                                57%
-   2026-12-25  tree rework, not signed off      clock tree   +0.03     --         +9.0    --        --     --
+   2026-12-25  tree rework, withdrawn           clock tree   +0.03     --         +9.0    --        --     --
                                                                                   ps
-   2026-12-25  tree rework, not signed off      global       -68       -5.25      --      0         --     --
+   2026-12-25  tree rework, withdrawn           global       -68       -5.25      --      0         --     --
                                                 route
-   2026-12-25  tree rework, not signed off      final, own   +0.05     0          +4.3    0         0      18,747 um2
-                                                checks                            ps                       with macros
+   2026-12-25  tree rework, withdrawn (routed   final,       +0.05     0          +4.3    0         0      18,747 um2
+               skew 51 ps FF, 66 ps SS)         timing                            ps                       with macros
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial

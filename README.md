@@ -23,9 +23,11 @@ databases, and passed all 7 items whenever it ran alone or with the bench,
 power or the other checks tried beside it (run record "Release 1.0: sign-off
 from a clean checkout"); it stands on a 'tool:' row in `signoff/pending`.
 Of the project's own checks all pass but the clock skew at FF (46 ps
-against 40 ps). A tree rework that takes it to 35 ps on the same placement
-came after the release and has been routed but not signed off (run record
-"Tree rework").
+against 40 ps, read with the tree's placement parasitics as the plan
+defines it). With the final extraction the same tree reads 40 ps at FF and
+54 ps at SS. A tree rework that met the FF limit on the estimate made the
+routed tree worse (51 and 66 ps) and was withdrawn (run record "Tree
+rework").
 
 ## Release 1.0
 
@@ -33,10 +35,9 @@ Release 1.0 is the route that `make signoff` built from a clean checkout of
 commit 7b4cc90 into an empty build folder, with nothing set on the command
 line (run record "Release 1.0: sign-off from a clean checkout"). Its
 databases are byte for byte those of the route with placement repair.
-Commits after 7b4cc90 add documents, checks and the tree rework of plan
-section 5.1, which changes `flow/cts_finish.tcl`; a `make signoff` of a
-later commit therefore builds a new tree and route, which has not been
-signed off.
+Commits after 7b4cc90 add documents and checks and leave the flow files
+that build the databases as they were; `make handoff` now also loads the
+views back.
 
 Closed in release 1.0:
 
@@ -46,7 +47,8 @@ Closed in release 1.0:
   checkout gives the recorded route exactly (equal SHA-256 sums of every
   database from synthesis to the final one).
 - 28 sign-off checks pass, timing at both corners and both modes among them.
-- The hand-off views load in the tools that consume them (`make handoff`).
+- The release views load in the tools that consume them
+  (`scripts/check_handoff.sh`, part of `make handoff` since the release).
 - CI starts from an empty build folder and passes in 69 minutes.
 - The planned size is given by unit (plan section 1.1), and hold buffers are
   counted by path class on the final database (plan section 5.2).
@@ -99,7 +101,7 @@ typical-only view at every corner and taken at an assumed 3 mW each.
 | Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | 2.22% on VSS, 1.72% on VDD (estimate) | sign-off, release 1.0 |
 | Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.0 |
 | Router DRC | 0 | 0 after eight passes; sign-off drc passes | sign-off, release 1.0 |
-| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check). 41 and 35 ps with the tree rework, not in the release | release 1.0; tree rework |
+| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check, placement parasitics); 54 and 40 ps with the final extraction | release 1.0 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 of 29 checks pass; rtl open on a 'tool:' row | sign-off, release 1.0 |
 
 ## Use
@@ -175,10 +177,11 @@ The project needs the tools of the `chip` machine, used where they lie:
   8 or 11 jobs. Time-outs (`patience = 3`) and load did not change it. Its
   row in `signoff/pending` is marked 'tool:'; the runs of the check on its
   own and the sign-off equiv check stand in.
-- Clock skew at FF is 46 ps against the plan's 40 ps on the release route.
-  The tree rework in `flow/cts_finish.tcl` takes the same placement to
-  35 ps at FF and 41 ps at SS, and its route closed setup after the ECO;
-  it has not been through sign-off (run record "Tree rework").
+- Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
+  read with placement parasitics (40 ps with the final extraction). One
+  attempt so far: a tree rework met the limit on the estimate and made the
+  routed tree worse at both corners, so it was withdrawn (run record "Tree
+  rework"). The next attempt must be judged on the routed tree as well.
 - The parse loop closes at SS with +0.087 ps after the routed ECO, so any
   change in the parser's stage 3 must be routed and signed off again.
 - Hold repair adds 7,633 buffers (10.8% of the logic cells), 79% of them on
