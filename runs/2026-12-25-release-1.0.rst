@@ -227,22 +227,26 @@ folder. The table gives the results.
 
 .. table:: The rtl check beside other checks, release 1.0 databases
 
-   ====================================  ========  ====================================
-   Checks in the run                     rtl       First proof file (``abc.aig``)
-   ====================================  ========  ====================================
-   all (``make signoff``)                fail      11,204 bytes
-   rtl alone, 11 jobs                    pass      197,176 bytes
-   rtl, bench                            pass      not seen
-   rtl, power                            pass      not seen
-   rtl, equiv                            pass      not seen
-   rtl, size, structure, crossings       pass      not seen
-   rtl, gatesim                          RTL_GATESIM
-   ====================================  ========  ====================================
+   ====================================  ============  ================================
+   Checks in the run                     rtl           First proof file (``abc.aig``)
+   ====================================  ============  ================================
+   all (``make signoff``)                fail          11,204 bytes
+   rtl alone, 11 jobs                    pass          197,176 bytes
+   rtl, bench                            pass          not seen
+   rtl, power                            pass          not seen
+   rtl, equiv                            pass          not seen
+   rtl, size, structure, crossings       pass          not seen
+   rtl, gatesim                          not finished  11,204 bytes
+   ====================================  ============  ================================
 
 The RTL reading scripts, cell maps and netlist commands of the check are
 the same files in the failing and the passing runs, so the check reads the
-same design either way. The runs with gatesim beside it start the proof
-from a much smaller first problem, as the failing full run did. Why the
+same design either way. With gatesim beside it, the check started its proof
+from the same small first problem as the failing full run (11,204 bytes,
+against 197,176 alone) and then waited behind gatesim's Verilator builds, as
+in the full run; that run had not ended when this record was written, so
+``--only rtl,gatesim`` is the likely smallest reproduction but is not shown
+to fail. Why the
 check takes another course in those runs was not found, and the check's
 own code was not read. The row in ``signoff/pending`` stays 'tool:', with
 the runs of the check on its own standing in.

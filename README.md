@@ -19,9 +19,11 @@ empty build folder, ended **SIGNOFF OPEN**, so the design is **not signed
 off**. 28 of its 29 checks passed, setup (+0.087 ps at SS), hold (+4.6 ps at
 FF), DRC, LVS, IR drop and the goals among them. The rtl check failed in
 the full run with the same signature as in every full run of these
-databases, and passed all 7 items whenever it ran alone or with the bench,
-power or the other checks tried beside it (run record "Release 1.0: sign-off
-from a clean checkout"); it stands on a 'tool:' row in `signoff/pending`.
+databases, and passed all 7 items whenever it ran alone or beside the
+bench, power, equiv or the structural checks (run record "Release 1.0:
+sign-off from a clean checkout"); beside gatesim it took the course of the
+failing runs, but that run had not ended. It stands on a 'tool:' row in
+`signoff/pending`.
 Of the project's own checks all pass but the clock skew at FF (46 ps
 against 40 ps, read with the tree's placement parasitics as the plan
 defines it). With the final extraction the same tree reads 40 ps at FF and
@@ -174,7 +176,9 @@ The project needs the tools of the `chip` machine, used where they lie:
   one signature (7,145 of 10,626 registers and 348 of 878 macro inputs
   different, `u_parser.cur_defer` first) and passes all 7 items when run
   alone or beside the bench, power, equiv or the structural checks, at 4,
-  8 or 11 jobs. Time-outs (`patience = 3`) and load did not change it. Its
+  8 or 11 jobs. Time-outs (`patience = 3`) and load did not change it.
+  Beside gatesim alone it began as the failing runs do (`signoff run --only
+  rtl,gatesim`, not finished). Its
   row in `signoff/pending` is marked 'tool:'; the runs of the check on its
   own and the sign-off equiv check stand in.
 - Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
