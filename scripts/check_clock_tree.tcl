@@ -1,8 +1,12 @@
 # ============================================================================
 # check_clock_tree.tcl : clock skew and insertion delay at one corner
 # ============================================================================
-# Usage: TPE_ODB=4_cts.odb TPE_CORNER=SS|FF openroad -no_init -exit scripts/check_clock_tree.tcl
+# Usage: TPE_ODB=4_cts.odb TPE_CORNER=SS|FF [TPE_SPEF=6_final.spef] \
+#          openroad -no_init -exit scripts/check_clock_tree.tcl
 # Run from the repository root, since the SDC sources its neighbours by path.
+# The plan's limits are read with placement parasitics (plan section 5.1).
+# With TPE_SPEF the same figures are read with that extraction instead, for
+# the routed tree; the verdict lines then name it.
 
 set corner   $::env(TPE_CORNER)
 set platform [file normalize build/platform/asap7_7m]
@@ -40,7 +44,24 @@ read_sdc flow/tpe_func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(TPE_SPEF)]} {
+  read_spef $::env(TPE_SPEF)
+  set parasitics "extraction [file tail $::env(TPE_SPEF)]"
+  # Every driver on a net must have parasitics from the file. The tree's
+  # dummy loads leave their outputs open, and those have no net.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} continue
+    lappend unannotated $name
+  }
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 set block [ord::get_db_block]
 set tree_cells 0
@@ -60,6 +81,10 @@ proc verdict {ok name detail} {
 }
 
 verdict [expr {$tree_cells > 0}] "tree $corner" "$tree_cells clock tree buffers"
+if {[info exists unannotated]} {
+  verdict [expr {![llength $unannotated]}] "parasitics $corner" \
+    "[llength $unannotated] drivers on nets without parasitics in [file tail $::env(TPE_SPEF)][expr {[llength $unannotated] ? " ([join [lrange $unannotated 0 2] {, }])" : ""}]"
+}
 
 set flop_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -101,8 +126,8 @@ foreach clock {core_clk apb_clk} {
   verdict [expr {$late <= $insertion_limit($corner)}] "$clock insertion $corner" \
     [format "%.0f ps at most (mean %.0f) over %d flops, limit %d%s" $late $mean [llength $flops] $insertion_limit($corner) $sram_text]
   verdict [expr {$skew <= $skew_limit($corner)}] "$clock skew $corner" \
-    [format "%.0f ps (%.0f to %.0f, 98%% of flops within %.0f to %.0f), limit %d" \
-       $skew $early $late $low $high $skew_limit($corner)]
+    [format "%.0f ps (%.0f to %.0f, 98%% of flops within %.0f to %.0f), limit %d, %s" \
+       $skew $early $late $low $high $skew_limit($corner) $parasitics]
 }
 
 verdict [expr {$counted == [llength $flop_pins]}] "clocked flops $corner" \

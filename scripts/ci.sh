@@ -111,6 +111,11 @@ TPE_ODB=$placed TPE_OUT=$cases/clock_delayed_root.odb \
 step clock_tree_bad expect_failure "FAIL core_clk insertion SS" \
   env TPE_ODB=$cases/clock_delayed_root.odb TPE_CORNER=SS openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 
+# Read with an extraction, every driven net must have its parasitics
+step clock_tree_spef_bad expect_failure "FAIL parasitics FF" \
+  env TPE_ODB=$placed TPE_SPEF=tests/cases/check_clock_tree/one_net.spef TPE_CORNER=FF \
+  openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
+
 # Before the tree there is no hold buffer to class
 step hold_buffers_bad expect_failure "FAIL hold buffers: no hold buffer" \
   env TPE_ODB=$placed TPE_TREE_ODB=$placed openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl

@@ -78,6 +78,13 @@ run clock_tree_ss "^PASS core_clk" \
   env TPE_ODB="$results/4_cts.odb" TPE_CORNER=SS openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
 run clock_tree_ff "^PASS core_clk" \
   env TPE_ODB="$results/4_cts.odb" TPE_CORNER=FF openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
+# The same limits on the routed tree, with the final extraction
+run clock_routed_ss "^PASS core_clk" \
+  env TPE_ODB="$results/6_final.odb" TPE_SPEF="$results/6_final.spef" TPE_CORNER=SS \
+  openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
+run clock_routed_ff "^PASS core_clk" \
+  env TPE_ODB="$results/6_final.odb" TPE_SPEF="$results/6_final.spef" TPE_CORNER=FF \
+  openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl
 run clock_leaves "^PASS clock leaves" \
   env TPE_ODB="$results/5_1_grt.odb" TPE_ROUTE=1 openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_leaves.tcl
 run vt_share "^PASS" \
