@@ -850,34 +850,56 @@ buffer above them, and the leaves of the ingress tail branch, which the leaf
 rule splits by count into five copies for 13 flops within 7 x 4 um, each
 about 70 um from its upper buffer.
 
-The limits are read with placement parasitics, the tree's own estimate. The
-same check with the final extraction in their place gives other figures,
-listed below for the release 1.0 tree and for a rework of the tree (record
-"Tree rework"). The rework cut wide leaves at the widest gap between flops,
-moved the last-level buffers of the large branches whose loads reached more
-than 40 um to the centre of their loads, and removed dummy loads on the
-latest flops. It met the FF limit on the estimate and missed both limits
-once routed. Each moved buffer's input wire grew by about as much as its
-loads' wires shrank, and the likely cause is that the routed clock wire is
-slower than the M5 estimate, so that the longer upper wires cost more than
-the estimate shows; the routed paths were not traced one by one. The rework
-is therefore not in the flow.
+The limits are read with placement parasitics, the tree's own estimate.
+The same check with the final extraction in their place gives other
+figures; the own checks read both since the run record "Clock tree
+clusters" (rows ``clock_routed_ss`` and ``clock_routed_ff``). They are
+listed below for the release 1.0 tree and for two attempts on the FF skew,
+both tried on the release 1.0 placement and routed.
 
-.. table:: Clock skew, release 1.0 tree and the withdrawn rework
+The first, a rework of the tree (record "Tree rework"), cut wide leaves at
+the widest gap between flops, moved the last-level buffers of the large
+branches whose loads reached more than 40 um to the centre of their loads,
+and removed dummy loads on the latest flops. It met the FF limit on the
+estimate and missed both limits once routed. Each moved buffer's input wire
+grew by about as much as its loads' wires shrank, and the likely cause is
+that the routed clock wire is slower than the M5 estimate, so that the
+longer upper wires cost more than the estimate shows; the routed paths were
+not traced one by one.
 
-   =========================  ==============  ==============
-   Figure (ps)                Release 1.0     Tree rework
-   =========================  ==============  ==============
-   skew SS, estimate          49              41
-   skew FF, estimate          46              35
-   skew SS, final extraction  54              66
-   skew FF, final extraction  40              51
-   insertion SS, estimate     438             430
-   =========================  ==============  ==============
+The second (record "Clock tree clusters") moved no buffer. It gave the
+builder leaf clusters of at most 20 flops within 30 um, which put the west
+edge's flops on leaves nearer their tree buffer; merged the groups that the
+leaf rule splits off several leaf nets of one upper net when they lie
+within 20 um of each other (five copies of the ingress tail's leaf buffer
+had stood within 3 um, 70 um from their upper buffer); and fed the far
+leaves of a last-level buffer (beyond 60 um, where others lie within
+40 um) from a copy of it placed beside it. It met both limits on the
+estimate and once routed, but its route missed setup by 5.1 ps on the
+parse loop at SS, hold by 1.1 ps on a scan link at FF and the slew limit at
+three pins after the routed ECO, which swaps flavours only. Neither attempt
+is in the flow; the second is kept as a patch in runs/.
 
-A fix must hold on the routed tree as well as on the estimate. Smaller
-buffers on the earliest leaves made them earlier, not later, because a
-smaller buffer has less intrinsic delay at a light load.
+.. table:: Clock skew, release 1.0 tree and the two attempts
+
+   =========================  ==============  ==============  ==============
+   Figure (ps)                Release 1.0     Tree rework     Cluster tree
+   =========================  ==============  ==============  ==============
+   skew SS, estimate          49              41              43
+   skew FF, estimate          46              35              39
+   skew SS, final extraction  54              66              46
+   skew FF, final extraction  40              51              39
+   insertion SS, estimate     438             430             428
+   setup WNS after the ECO    +0.1            +0.05           -5.1
+   hold WNS after the ECO     +5.1            +4.3            -1.1
+   =========================  ==============  ==============  ==============
+
+A fix must hold on the routed tree as well as on the estimate, and must
+leave the routed ECO able to close timing. Smaller buffers on the earliest
+leaves made them earlier, not later, because a smaller buffer has less
+intrinsic delay at a light load. The early end cannot be raised cheaply:
+119 leaf nets (1,857 flops) lie within 8 ps of the earliest flop at FF,
+against 9 leaf nets (53 flops) within 6 ps of the latest.
 
 Until that run, the clock tree check estimated the parasitics before it
 propagated the clocks, and the estimate gives the clock nets of an ideal
