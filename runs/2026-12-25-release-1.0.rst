@@ -257,3 +257,64 @@ the runs of the check on its own standing in.
 - The hand-off views were not read back at a chip top.
 - The bad cases of the checks added after commit 7b4cc90 (outline guard,
   hand-off views, hold buffer count) ran alone, not in a CI run.
+
+9 Rerun on another machine with signoff 1.6d
+--------------------------------------------
+
+The machine was replaced, and its sign-off command is now version 1.6d.
+``make signoff`` was run again from a clean checkout of commit af9f69d,
+whose flow files equal those of 7b4cc90, into an empty build folder
+(23:27 to 03:20, 3 hours 53 minutes, beside other runs). The flow repeated
+the release: the same stage figures (placement repair -0.17 ps, tree
+-4.92 ps with 3,271 hold buffers, global route -60.25 ps with 609, the
+ECO from -58.7 to +0.1 ps with 1,368 swaps) and views of the same sizes
+(``tpe.gds`` 111,003,724 bytes, ``tpe.v`` 9,783,483, the SPEF two bytes
+longer for its date). The databases' SHA-256 sums, for later runs to
+compare with (first 16 digits)::
+
+    34386f6dba1963eb 1_2_yosys.v
+    7770c4246bc4db9d 2_floorplan.odb
+    86530d0487c95642 3_place.odb
+    4c0213c0090649de 4_cts.odb
+    56f67099ba63afc0 5_1_grt.odb
+    2d9f2e07bb446f79 5_route.odb
+    caac768aac9b4318 6_final.odb
+    4930ec50e37306f4 6_final.v
+
+The sign-off verdict is the same, with the rtl check's figures changed by
+the new version::
+
+    OPEN  rtl          4 of 6 items passed, 6255 s
+            fail registers: 7386 of 10159 registers' next states differ from the RTL: u_parser.cur_defer, u_aging_scan.age_busy, ...
+            fail macros: 348 of 878 macro inputs differ from the RTL: u_cuckoo_table.g_slot[7].u_sram.u_macro/addr_in[0], ...
+            note: 660 registers of the RTL have no partner: be_count_inc[29], ...
+            note: 191 registers of the final netlist have no partner: _81153_, _81154_, ...
+    SIGNOFF OPEN tpe (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed with the recorded figures (setup +0.087 ps at SS,
+hold +4.581 ps at FF, power 78.6 mW, 34,485 um2). The check alone on the
+same checkout and build folder (``signoff run signoff/tpe.toml --only rtl
+-j 4``, own ``--out``) passed::
+
+    PASS  rtl          7 of 7 items passed, 581 s
+            note: not a full proof: 458 of 32319 compare points rest on 20000 random cycles (...)
+            note: nothing fails under the pending row tpe:rtl:* in signoff 1.6d: remove the row if its fault is mended
+
+The two runs' folders of the check hold the same RTL reading scripts, cell
+maps and command lines (``read_slang-optimised/read.ys``, ``cells.v``,
+``maps.v``, ``gates.lib``, ``read.log.cmd``: equal but for the folder
+name), and the last proof problem of both is 205,303 bytes. Only the
+pairing differs: the full run's ``points.txt`` lists 7,385 unmatched
+registers, 348 unmatched macro inputs, 851 lines "only in" one design
+(``u_parser.cur_defer[0]`` and its other bits "only in the final
+netlist") and one register that differs, ``u_parser.cur_defer``; the run
+alone lists 458 undecided registers and nothing else. So in the full run
+the check paired ``u_parser.cur_defer`` of the RTL with nothing and failed
+every register behind it. The row stays 'tool:'.
+
+With the own checks of this commit the release route passes every row but
+the FF skew on the estimate, the routed rows included::
+
+    clock_tree_ff      FAIL  core_clk skew FF: 46 ps (247 to 293, ...), limit 40, placement parasitics
+    clock_routed_ss    PASS  core_clk skew SS: 54 ps (352 to 406, ...), limit 60, extraction 6_final.spef
+    clock_routed_ff    PASS  core_clk skew FF: 40 ps (229 to 269, ...), limit 40, extraction 6_final.spef
