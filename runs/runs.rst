@@ -112,6 +112,12 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                 route
    2026-12-25  tree rework, withdrawn (routed   final,       +0.05     0          +4.3    0         0      18,747 um2
                skew 51 ps FF, 66 ps SS)         timing                            ps                       with macros
+   2026-12-26  release 1.0 rerun, new machine,  final,       +0.087    0          +4.6    0         0      34,485 um2 die,
+               signoff 1.6d (af9f69d)           sign-off                          ps                       rtl open
+   2026-12-26  cluster tree (44decca),          global       -62.7     -5.93      +9.9    0         --     --
+               withdrawn                        route                             ps
+   2026-12-26  cluster tree (44decca),          final,       -5.1      -0.020     -1.6    0         0      routed skew
+               withdrawn                        sign-off                          ps                       46 / 39 ps
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -125,6 +131,7 @@ the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
 second step", "Route of the parse loop change", "Route with the second leaf
 rule", "Parse loop, third step", "Route with full repair after the
 tree", "Route with placement repair", "Release 1.0: sign-off from a clean
-checkout" and "Tree rework". The figures
+checkout" (with its rerun on signoff 1.6d), "Tree rework" and "Clock tree
+clusters". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -18,18 +18,22 @@ Release 1.0, built by one `make signoff` from a clean checkout into an
 empty build folder, ended **SIGNOFF OPEN**, so the design is **not signed
 off**. 28 of its 29 checks passed, setup (+0.087 ps at SS), hold (+4.6 ps at
 FF), DRC, LVS, IR drop and the goals among them. The rtl check failed in
-the full run with the same signature as in every full run of these
-databases, and passed all 7 items whenever it ran alone or beside the
+the full run, and passed all 7 items whenever it ran alone or beside the
 bench, power, equiv or the structural checks (run record "Release 1.0:
-sign-off from a clean checkout"); beside gatesim it took the course of the
-failing runs, but that run had not ended. It stands on a 'tool:' row in
-`signoff/pending`.
-Of the project's own checks all pass but the clock skew at FF (46 ps
-against 40 ps, read with the tree's placement parasitics as the plan
-defines it). With the final extraction the same tree reads 40 ps at FF and
-54 ps at SS. A tree rework that met the FF limit on the estimate made the
-routed tree worse (51 and 66 ps) and was withdrawn (run record "Tree
-rework").
+sign-off from a clean checkout"). A second clean run of the release on
+another machine, with version 1.6d of the sign-off command, gave the same
+databases and the same verdict; the check alone passed there too, and the
+two runs differ only in how the check paired the registers (section 9 of
+that record). It stands on a 'tool:' row in `signoff/pending`.
+Of the project's own checks all pass but the clock skew at FF read with
+the tree's placement parasitics, as the plan defines the limit (46 ps
+against 40 ps). With the final extraction the same tree reads 40 ps at FF
+and 54 ps at SS, within both limits (rows `clock_routed_ff` and
+`clock_routed_ss`). Two attempts on the skew met the FF limit on the
+estimate and were withdrawn: a tree rework made the routed tree worse (run
+record "Tree rework"), and a cluster tree met both limits once routed but
+left setup 5.1 ps short after the routed ECO (run record "Clock tree
+clusters").
 
 ## Release 1.0
 
@@ -57,8 +61,10 @@ Closed in release 1.0:
 
 Open in release 1.0:
 
-- The rtl check fails in the full sign-off run and passes alone ('tool:' row).
-- Clock skew at FF is 46 ps against the plan's 40 ps on the release route.
+- The rtl check fails in the full sign-off run and passes alone ('tool:'
+  row), with signoff 1.6 and 1.6d alike.
+- Clock skew at FF is 46 ps against the plan's 40 ps on the release route
+  with placement parasitics (40 ps with the final extraction).
 - Setup closes with +0.087 ps only, and only after the routed ECO.
 - 7,633 hold buffers, 79% of them on scan links that cross clock leaves.
 
@@ -103,7 +109,7 @@ typical-only view at every corner and taken at an assumed 3 mW each.
 | Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | 2.22% on VSS, 1.72% on VDD (estimate) | sign-off, release 1.0 |
 | Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.0 |
 | Router DRC | 0 | 0 after eight passes; sign-off drc passes | sign-off, release 1.0 |
-| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check, placement parasitics); 54 and 40 ps with the final extraction | release 1.0 |
+| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check, placement parasitics); 54 and 40 ps with the final extraction (own checks, pass) | release 1.0 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 of 29 checks pass; rtl open on a 'tool:' row | sign-off, release 1.0 |
 
 ## Use
@@ -134,7 +140,8 @@ same count gives the same databases. `build/` may be a link to a cache
 folder made by hand. `make signoff` rebuilds everything, writes and loads
 the hand-off views, runs the sign-off command at 8 jobs and then the own
 checks (scan shift, four-state reset, clock tree, clock leaf slew at global
-route, floorplan on the final database, SLVT share, GDS layers). From an
+route, clock tree on the routed database with the final extraction,
+floorplan on the final database, SLVT share, GDS layers). From an
 empty folder it took 3 hours 47 minutes on release 1.0 (1:52 to the
 hand-off views, 1:51 for the sign-off command at 8 jobs). The outline is fixed (core
 229.176 x 143.370 um), and the floorplan stops if a netlist leaves a start
@@ -172,20 +179,24 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The sign-off rtl check fails in every full run of these databases with
-  one signature (7,145 of 10,626 registers and 348 of 878 macro inputs
-  different, `u_parser.cur_defer` first) and passes all 7 items when run
-  alone or beside the bench, power, equiv or the structural checks, at 4,
-  8 or 11 jobs. Time-outs (`patience = 3`) and load did not change it.
-  Beside gatesim alone it began as the failing runs do (`signoff run --only
-  rtl,gatesim`, not finished). Its
-  row in `signoff/pending` is marked 'tool:'; the runs of the check on its
-  own and the sign-off equiv check stand in.
+- The sign-off rtl check fails in every full run of these databases and
+  passes all 7 items when run alone (581 s at 4 jobs with signoff 1.6d) or
+  beside the bench, power, equiv or the structural checks. With 1.6 the
+  full runs gave 7,145 of 10,626 registers different, with 1.6d 7,386 of
+  10,159; in both, 348 of 878 macro inputs and `u_parser.cur_defer` first.
+  The full run's list of unproved points shows the check pairing
+  `u_parser.cur_defer` of the RTL with nothing and failing the registers
+  behind it; the check's reading scripts are the same in both runs.
+  Time-outs (`patience = 3`), load and job count did not change it, and the
+  smallest failing set of checks was not found. Its row in
+  `signoff/pending` is marked 'tool:'; the runs of the check on its own and
+  the sign-off equiv check stand in.
 - Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
-  read with placement parasitics (40 ps with the final extraction). One
-  attempt so far: a tree rework met the limit on the estimate and made the
-  routed tree worse at both corners, so it was withdrawn (run record "Tree
-  rework"). The next attempt must be judged on the routed tree as well.
+  read with placement parasitics, and 40 ps with the final extraction.
+  Attempts so far (plan section 5.1): a tree rework (withdrawn, routed tree
+  worse) and a cluster tree (withdrawn: skew within both limits on the
+  estimate and routed, but the routed ECO left setup at -5.1 ps because the
+  far-leaf rule made near leaves of a split buffer switch earlier).
 - The parse loop closes at SS with +0.087 ps after the routed ECO, so any
   change in the parser's stage 3 must be routed and signed off again.
 - Hold repair adds 7,633 buffers (10.8% of the logic cells), 79% of them on
