@@ -854,8 +854,8 @@ The limits are read with placement parasitics, the tree's own estimate.
 The same check with the final extraction in their place gives other
 figures; the own checks read both since the run record "Clock tree
 clusters" (rows ``clock_routed_ss`` and ``clock_routed_ff``). They are
-listed below for the release 1.0 tree and for two attempts on the FF skew,
-both tried on the release 1.0 placement and routed.
+listed below for the release 1.0 tree and for three attempts on the FF
+skew, all tried on the release 1.0 placement and routed.
 
 The first, a rework of the tree (record "Tree rework"), cut wide leaves at
 the widest gap between flops, moved the last-level buffers of the large
@@ -877,25 +877,36 @@ leaves of a last-level buffer (beyond 60 um, where others lie within
 40 um) from a copy of it placed beside it. It met both limits on the
 estimate and once routed, but its route missed setup by 5.1 ps on the
 parse loop at SS, hold by 1.1 ps on a scan link at FF and the slew limit at
-three pins after the routed ECO, which swaps flavours only. Neither attempt
-is in the flow; the second is kept as a patch in runs/.
+three pins after the routed ECO, which swaps flavours only. There the
+far-leaf rule had made the near leaves of each split buffer switch
+earlier, and a capture register of the loop hung on one of them. The
+third (same record) gave each split buffer dummy loads until its near
+flops were back at their earlier arrival. It met both limits with the best
+figures of the three, but the smaller clusters had moved the loop's launch
+registers to later leaves and the gated branches' clock gates to fewer
+delay buffers, and setup missed by 5.8 ps on the loop and by 22.3 ps from
+``scan_en`` into a clock gate's test enable after the ECO. None of the
+attempts is in the flow; the last two are kept as patches in runs/.
 
-.. table:: Clock skew, release 1.0 tree and the two attempts
+.. table:: Clock skew, release 1.0 tree and the three attempts
 
-   =========================  ==============  ==============  ==============
-   Figure (ps)                Release 1.0     Tree rework     Cluster tree
-   =========================  ==============  ==============  ==============
-   skew SS, estimate          49              41              43
-   skew FF, estimate          46              35              39
-   skew SS, final extraction  54              66              46
-   skew FF, final extraction  40              51              39
-   insertion SS, estimate     438             430             428
-   setup WNS after the ECO    +0.1            +0.05           -5.1
-   hold WNS after the ECO     +5.1            +4.3            -1.1
-   =========================  ==============  ==============  ==============
+   =========================  ============  ============  ============  ============
+   Figure (ps)                Release 1.0   Tree rework   Cluster tree  Dummy loads
+   =========================  ============  ============  ============  ============
+   skew SS, estimate          49            41            43            41
+   skew FF, estimate          46            35            39            36
+   skew SS, final extraction  54            66            46            45
+   skew FF, final extraction  40            51            39            37
+   insertion SS, estimate     438           430           428           428
+   setup WNS after the ECO    +0.1          +0.05         -5.1          -22.3
+   hold WNS after the ECO     +5.1          +4.3          -1.1          +5.1
+   =========================  ============  ============  ============  ============
 
 A fix must hold on the routed tree as well as on the estimate, and must
-leave the routed ECO able to close timing. Smaller buffers on the earliest
+leave the routed ECO able to close timing: the parse loop closes with
++0.1 ps only, so a tree change has to keep the loop's launch and capture
+leaves at their arrivals, or the loop be repaired with the new tree before
+routing. Smaller buffers on the earliest
 leaves made them earlier, not later, because a smaller buffer has less
 intrinsic delay at a light load. The early end cannot be raised cheaply:
 119 leaf nets (1,857 flops) lie within 8 ps of the earliest flop at FF,

@@ -5,10 +5,11 @@
 Clock tree clusters
 ===================
 
-This is the second attempt on the clock skew at FF (plan section 5.1), after
-the withdrawn tree rework (record "Tree rework"). It changes the tree
-builder's clustering and adds two leaf rules to ``flow/cts_finish.tcl``;
-no buffer of the builder is moved.
+This record holds the second and third attempts on the clock skew at FF
+(plan section 5.1), after the withdrawn tree rework (record "Tree
+rework"). The second changes the tree builder's clustering and adds two
+leaf rules to ``flow/cts_finish.tcl``; no buffer of the builder is moved.
+The third adds dummy loads to the second (section 7). Both were withdrawn.
 
 1 Cause
 -------
@@ -121,7 +122,7 @@ placement are the release's. The tree stage's log::
    ===================================  ======================  ===============
    setup WNS after the tree (ps)        -4.9                    +0.39
    hold WNS after the tree (ps)         +8.0                    +7.2
-   hold buffers at the tree (last pass) 3,271                   3,011
+   hold buffers, tree (last pass)       3,271                   3,011
    skew SS / FF, estimate (ps)          49 / 46                 43 / 39
    insertion SS / FF, estimate (ps)     438 / 293               428 / 285
    setup WNS / TNS at GRT (ps / ns)     -60.3 / -7.45           -62.7 / -5.93
@@ -203,3 +204,81 @@ ECO had left it::
             fail setup/func/SS: -0.005076 ns (at least 0), u_parser.act_in[29]$_DFF_P_/QN to u_parser.src_rem[10]$_DFF_P_/D; 7 of 31740 endpoints miss, by 0.01993 ns in all
             fail hold/func/FF: -0.001613 ns (at least 0), scan_in[2] to u_parser.s2_chain_fr[0][19]$_DFF_P_/SI; 1 of 31652 endpoints miss, by 0.001613 ns in all
             fail hold/shift/FF: -0.001613 ns (at least 0), scan_in[2] to u_parser.s2_chain_fr[0][19]$_DFF_P_/SI; 1 of 21366 endpoints miss, by 0.001613 ns in all
+
+The run was stopped before its last checks (rtl, gatesim, drc, ir and
+mutants among them) to free the machine for a CI run beside the attempt below, so it has
+no verdict line; slack and electrical had failed.
+
+7 Third attempt: dummy loads on split buffers
+---------------------------------------------
+
+The cause found in section 5 was answered in ``flow/cts_finish.tcl``: each
+buffer whose far leaves move to a copy gets dummy loads, copies of the
+buffer with their outputs open, until its near flops are back at their
+earlier arrival with placement parasitics (two to probe, then as many as
+the measured gain per dummy asks for, at most 16). The tree stage's log::
+
+    tpe clock tree: near flops of clkbuf_4_12_0_core_clk_regs at 406.3 ps before, 393.6 ps without the far leaves, 406.3 ps with 10 dummy loads
+    tpe clock tree: near flops of clkbuf_3_2_0_u_parser.s1_clk at 397.5 ps before, 391.7 ps without the far leaves, 396.9 ps with 4 dummy loads
+    tpe clock tree: near flops of clkbuf_2_2_0_u_matcher/record_clk at 390.2 ps before, 386.3 ps without the far leaves, 390.4 ps with 3 dummy loads
+    [INFO RSZ-0032] Inserted 3424 hold buffers.
+    worst slack max -0.99
+    worst slack min 7.20
+
+(8 split buffers, 25 dummy loads; the arrivals are the slow corner's.) It
+was built from the release 1.0 placement in a folder holding that run's
+stages up to placement repair (``make final``, pinned thread counts), not
+from an empty folder, and was not signed off.
+
+.. table:: Third attempt against the release 1.0 tree
+
+   ===================================  ======================  ===============
+   Figure                               Release 1.0 tree        Dummy loads
+   ===================================  ======================  ===============
+   skew SS / FF, estimate (ps)          49 / 46                 41 / 36
+   insertion SS / FF, estimate (ps)     438 / 293               428 / 285
+   hold buffers at the tree             3,271                   3,424
+   reg-to-reg setup WNS at GRT (ps)     -53.9                   -61.4
+   GRT hold buffers                     609                     663
+   router violations, first / last      36,476 / 0              35,980 / 0
+   detailed route wall time (12 thr.)   42:06                   38:52
+   setup WNS before the ECO (ps)        -58.7                   -82.3
+   setup WNS after the ECO (ps)         +0.1                    **-22.3**
+   hold after the ECO, FF (ps)          +5.1                    +5.1
+   slew pins after the ECO              0                       0
+   skew SS / FF, final extraction (ps)  54 / 40                 45 / 37
+   insertion SS / FF, final extr. (ps)  406 / 269               401 / 268
+   ===================================  ======================  ===============
+
+The routed skew is the best of the three attempts at both corners, and hold
+and slew close, but setup does not::
+
+    tpe eco after: slow setup -22.3 hold 11.4, typical setup 54.6 hold 8.5, fast setup 72.9 hold 5.1, 3 setup and 0 hold endpoints, 0 slew pins, SLVT 12.0%
+    u_matcher/u_record_gate.u_icg/SE (ICGx1_ASAP7_75t_L) 1208.85 1231.18  -22.33 (VIOLATED)
+    u_parser.r2_other[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL) 1374.46 1380.22   -5.76 (VIOLATED)
+    u_parser.src_rem[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL) 1406.12 1406.74   -0.62 (VIOLATED)
+
+The first is ``scan_en`` into the test enable of the matcher record gate,
+whose clock pin the builder now reaches with fewer delay buffers; the
+second runs from ``u_parser.act_in[4]``, clocked at 389.2 ps through
+``clkbuf_leaf_5_core_clk_regs``, to ``u_parser.r2_other[0]``, clocked at
+313.1 ps through the parser's r2 gated branch (OpenSTA, SS alone, final
+extraction). The smaller clusters changed which leaves the parse loop's
+registers hang on and how the builder balances the gated branches against
+the ungated tree, so the loop lost the skew it had been closed with. The
+change is kept as ``runs/patches/2026-12-26-clock-tree-dummies.patch``
+and is not in the flow.
+
+.. image:: img/2026-12-26-clock-tree-dummies-final.png
+
+8 Outcome of the three attempts
+-------------------------------
+
+All three attempts on the FF skew (the tree rework, the cluster tree and
+the cluster tree with dummy loads) were built on the release placement and
+routed. The last two met both skew limits on the estimate and with the
+final extraction (best: 41 and 36 ps on the estimate, 45 and 37 ps routed),
+and neither closed setup after the routed ECO, which only swaps flavours.
+A tree that meets the limit and keeps the parse loop's closure needs the
+loop's launch and capture leaves held at their release arrivals, or the
+loop's timing repaired with the new tree before routing; neither was tried.

@@ -118,6 +118,10 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                withdrawn                        route                             ps
    2026-12-26  cluster tree (44decca),          final,       -5.1      -0.020     -1.6    0         0      routed skew
                withdrawn                        sign-off                          ps                       46 / 39 ps
+   2026-12-26  cluster tree with dummy loads,   global       -83.0     -7.00      +9.7    0         --     --
+               withdrawn                        route                             ps
+   2026-12-26  cluster tree with dummy loads,   final,       -22.3     --         +5.1    0         0      routed skew
+               withdrawn                        ECO                               ps                       45 / 37 ps
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial

@@ -29,11 +29,12 @@ Of the project's own checks all pass but the clock skew at FF read with
 the tree's placement parasitics, as the plan defines the limit (46 ps
 against 40 ps). With the final extraction the same tree reads 40 ps at FF
 and 54 ps at SS, within both limits (rows `clock_routed_ff` and
-`clock_routed_ss`). Two attempts on the skew met the FF limit on the
+`clock_routed_ss`). Three attempts on the skew met the FF limit on the
 estimate and were withdrawn: a tree rework made the routed tree worse (run
-record "Tree rework"), and a cluster tree met both limits once routed but
-left setup 5.1 ps short after the routed ECO (run record "Clock tree
-clusters").
+record "Tree rework"), and a cluster tree, with and without dummy loads on
+its split buffers, met both limits once routed (37 ps at FF at best) but
+left the parse loop 5.1 to 5.8 ps short of setup after the routed ECO (run
+record "Clock tree clusters").
 
 ## Release 1.0
 
@@ -193,10 +194,15 @@ The project needs the tools of the `chip` machine, used where they lie:
   the sign-off equiv check stand in.
 - Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
   read with placement parasitics, and 40 ps with the final extraction.
-  Attempts so far (plan section 5.1): a tree rework (withdrawn, routed tree
-  worse) and a cluster tree (withdrawn: skew within both limits on the
-  estimate and routed, but the routed ECO left setup at -5.1 ps because the
-  far-leaf rule made near leaves of a split buffer switch earlier).
+  Three attempts (plan section 5.1), all withdrawn: a tree rework (routed
+  tree worse), a cluster tree (skew within both limits on the estimate and
+  routed, but setup -5.1 ps after the routed ECO, because the far-leaf rule
+  made near leaves of a split buffer switch earlier) and the cluster tree
+  with dummy loads on those buffers (36 ps on the estimate and 37 ps routed
+  at FF, but setup -5.8 ps on the parse loop and -22.3 ps from `scan_en`
+  into a clock gate after the ECO). The loop's +0.1 ps leaves no room for a
+  tree that moves its clock arrivals; the row stands in `signoff/pending`
+  with its cause.
 - The parse loop closes at SS with +0.087 ps after the routed ECO, so any
   change in the parser's stage 3 must be routed and signed off again.
 - Hold repair adds 7,633 buffers (10.8% of the logic cells), 79% of them on
