@@ -126,8 +126,9 @@ sign-off mutant 11, `signoff run --early` on the placed database, the
 floorplan and scan check, the outline guard, the supply check and a
 comparison of the committed bump map with one made from the floorplan, and
 ends with `ci: N passed, N failed`. CI starts from an empty build folder.
-From empty it passed in 4,143 s (69 minutes) on commit 7b4cc90, against 20
-minutes aimed at; the flow took 20 of them, and the rest is the sign-off
+From empty it passed in 4,143 s (69 minutes) on commit 7b4cc90, and in
+3,998 s (67 minutes, 34 steps, beside a detailed routing run) on commit
+c500a41, against 20 minutes aimed at; the flow took 20 of them, and the rest is the sign-off
 command's Verilator builds of the bench, coverage and mutants, which it
 compiles at four jobs each.
 
