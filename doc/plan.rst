@@ -854,8 +854,9 @@ The limits are read with placement parasitics, the tree's own estimate.
 The same check with the final extraction in their place gives other
 figures; the own checks read both since the run record "Clock tree
 clusters" (rows ``clock_routed_ss`` and ``clock_routed_ff``). They are
-listed below for the release 1.0 tree and for three attempts on the FF
-skew, all tried on the release 1.0 placement and routed.
+listed below for the release 1.0 tree and for the first three attempts on
+the FF skew, all tried on the release 1.0 placement and routed; a fourth
+was stopped at global route.
 
 The first, a rework of the tree (record "Tree rework"), cut wide leaves at
 the widest gap between flops, moved the last-level buffers of the large
@@ -885,8 +886,15 @@ flops were back at their earlier arrival. It met both limits with the best
 figures of the three, but the smaller clusters had moved the loop's launch
 registers to later leaves and the gated branches' clock gates to fewer
 delay buffers, and setup missed by 5.8 ps on the loop and by 22.3 ps from
-``scan_en`` into a clock gate's test enable after the ECO. None of the
-attempts is in the flow; the last two are kept as patches in runs/.
+``scan_en`` into a clock gate's test enable after the ECO. The fourth
+(same record, section 9) built the cluster tree on a placement whose setup
+repair kept 15 ps of margin, to leave the loop room for the new tree's
+arrivals. The tree used the margin up (setup +0.05 ps after its repair)
+and global route stood at -93.2 ps against the release's -60.3 ps, with
+the loop's endpoints 2 to 3 ps and ``scan_en`` into the clock gates 9 ps
+worse than in the release, so it was stopped before detailed routing.
+None of the attempts is in the flow; the last three are kept as patches in
+runs/.
 
 .. table:: Clock skew, release 1.0 tree and the three attempts
 
@@ -905,8 +913,10 @@ attempts is in the flow; the last two are kept as patches in runs/.
 A fix must hold on the routed tree as well as on the estimate, and must
 leave the routed ECO able to close timing: the parse loop closes with
 +0.1 ps only, so a tree change has to keep the loop's launch and capture
-leaves at their arrivals, or the loop be repaired with the new tree before
-routing. Smaller buffers on the earliest
+leaves at their arrivals; repairing with the new tree before routing (the
+fourth attempt) did not carry to global route. A tree that meets the FF
+limit also reaches the clock gates earlier, which the ``scan_en`` path into
+their test enables pays for. Smaller buffers on the earliest
 leaves made them earlier, not later, because a smaller buffer has less
 intrinsic delay at a light load. The early end cannot be raised cheaply:
 119 leaf nets (1,857 flops) lie within 8 ps of the earliest flop at FF,

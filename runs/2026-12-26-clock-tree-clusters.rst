@@ -5,11 +5,13 @@
 Clock tree clusters
 ===================
 
-This record holds the second and third attempts on the clock skew at FF
+This record holds the second, third and fourth attempts on the clock skew at FF
 (plan section 5.1), after the withdrawn tree rework (record "Tree
 rework"). The second changes the tree builder's clustering and adds two
 leaf rules to ``flow/cts_finish.tcl``; no buffer of the builder is moved.
-The third adds dummy loads to the second (section 7). Both were withdrawn.
+The third adds dummy loads to the second (section 7); the fourth builds
+the second on a placement repaired with a setup margin and was stopped at
+global route (section 9). All were withdrawn.
 
 1 Cause
 -------
@@ -281,4 +283,65 @@ final extraction (best: 41 and 36 ps on the estimate, 45 and 37 ps routed),
 and neither closed setup after the routed ECO, which only swaps flavours.
 A tree that meets the limit and keeps the parse loop's closure needs the
 loop's launch and capture leaves held at their release arrivals, or the
-loop's timing repaired with the new tree before routing; neither was tried.
+loop's timing repaired with the new tree before routing. A fourth attempt
+tried the second way (section 9).
+
+9 Fourth attempt: setup margin before the tree
+----------------------------------------------
+
+The cluster tree of section 4 was built again on a placement whose setup
+repair kept a margin: ``flow/place_repair.tcl`` repaired to 15 ps instead
+of 0 (``SETUP_SLACK_MARGIN``, ideal clocks, placement parasitics), so that
+the paths that close last, the parse loop first, would have room for the
+new tree's arrivals. Same checkout otherwise, placement redone from the
+floorplan at the pinned thread counts (it gave the release's placed
+database again: -142.77 ps before repair). The change is kept as
+``runs/patches/2026-12-26-placement-margin.patch`` (cluster tree
+included) and is not in the flow.
+
+.. table:: Setup margin before the tree, against release 1.0
+
+   ===================================  ======================  ===============
+   Figure                               Release 1.0             Margin 15 ps
+   ===================================  ======================  ===============
+   placed WNS after repair (ps)         -0.17                   +11.27
+   repair: resized / buffers            371 / 22                616 / 39
+   design area after repair (um2)       17,686                  17,689
+   skew SS / FF, estimate (ps)          49 / 46                 43 / 39
+   setup WNS after the tree (ps)        -4.92                   +0.05
+   hold WNS after the tree (ps)         +8.0                    +7.2
+   hold buffers at the tree             3,271                   3,013
+   setup WNS / TNS at GRT (ps / ns)     -60.3 / -7.45           **-93.2** / -7.57
+   GRT hold buffers                     609                     694
+   ===================================  ======================  ===============
+
+The margin was used up by the tree: the repair after it ended at +0.05 ps,
+not 15 ps, because the tree moves arrivals by more than the margin on the
+paths that close last. At global route the attempt stood 33 ps worse than
+the release. The same probe on both global-route databases (global route
+run again, ``estimate_parasitics -global_routing``, all endpoints sorted
+by slack; a probe outside the flow, so its figures differ from the stage
+reports) gave::
+
+    release 1.0:  u_matcher/u_record_gate.u_icg/SE   -82.24   (scan_en into the record gate)
+                  u_parser.resume_crc[13]/D          -48.78
+                  u_parser.act_in[31]/D              -47.03
+    margin 15 ps: u_matcher/u_record_gate.u_icg/SE   -90.84
+                  u_parser.resume_crc[14]/D          -50.55
+                  u_parser.act_in[31]/D              -49.87
+                  u_parser.u_s1_gate.u_icg/SE        -35.46
+
+So the placement margin did not reach global route: the parse loop's
+endpoints stood 2 to 3 ps worse, and ``scan_en`` into the clock gates'
+test enables 9 ps worse, since the cluster tree reaches those gates
+earlier. With the global-route figure 33 ps behind a release that the ECO
+closes by 0.1 ps only, the attempt was stopped before detailed routing, as
+the method requires of a run that is not near closure.
+
+.. image:: img/2026-12-26-placement-margin-grt.png
+
+The four attempts show the cause from two sides: the parse loop closes in
+the routed ECO with no slack to spare whatever the tree, and a tree that
+meets the FF limit reaches the clock gates earlier, which costs the
+``scan_en`` path into their test enables. Neither is a matter of the tree
+scripts alone.

@@ -122,6 +122,12 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                withdrawn                        route                             ps
    2026-12-26  cluster tree with dummy loads,   final,       -22.3     --         +5.1    0         0      routed skew
                withdrawn                        ECO                               ps                       45 / 37 ps
+   2026-12-26  cluster tree on a placement      placement    +11.3     0.000      --      --        --     17,689 um2
+               repaired to a 15 ps margin       repair                                                     placed
+   2026-12-26  placement margin, withdrawn      clock tree   +0.05     0.000      +7.2    --        --     skew 43 / 39
+                                                                                  ps                       ps estimate
+   2026-12-26  placement margin, stopped        global       -93.2     -7.57      --      0         --     --
+               before detailed routing          route
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial

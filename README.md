@@ -34,7 +34,10 @@ estimate and were withdrawn: a tree rework made the routed tree worse (run
 record "Tree rework"), and a cluster tree, with and without dummy loads on
 its split buffers, met both limits once routed (37 ps at FF at best) but
 left the parse loop 5.1 to 5.8 ps short of setup after the routed ECO (run
-record "Clock tree clusters").
+record "Clock tree clusters"). A fourth, the cluster tree on a placement
+repaired to a 15 ps setup margin, lost that margin in the tree and was
+stopped at global route, 33 ps behind the release (same record, section
+9).
 
 ## Release 1.0
 
@@ -195,15 +198,18 @@ The project needs the tools of the `chip` machine, used where they lie:
   the sign-off equiv check stand in.
 - Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
   read with placement parasitics, and 40 ps with the final extraction.
-  Three attempts (plan section 5.1), all withdrawn: a tree rework (routed
+  Four attempts (plan section 5.1), all withdrawn: a tree rework (routed
   tree worse), a cluster tree (skew within both limits on the estimate and
   routed, but setup -5.1 ps after the routed ECO, because the far-leaf rule
   made near leaves of a split buffer switch earlier) and the cluster tree
   with dummy loads on those buffers (36 ps on the estimate and 37 ps routed
   at FF, but setup -5.8 ps on the parse loop and -22.3 ps from `scan_en`
-  into a clock gate after the ECO). The loop's +0.1 ps leaves no room for a
-  tree that moves its clock arrivals; the row stands in `signoff/pending`
-  with its cause.
+  into a clock gate after the ECO). A fourth repaired the placement to a
+  15 ps setup margin under the cluster tree; the tree used the margin up
+  and global route stood at -93.2 ps against the release's -60.3 ps, so
+  it was stopped before detailed routing. The loop's +0.1 ps leaves no
+  room for a tree that moves its clock arrivals; the row stands in
+  `signoff/pending` with its cause.
 - The parse loop closes at SS with +0.087 ps after the routed ECO, so any
   change in the parser's stage 3 must be routed and signed off again.
 - Hold repair adds 7,633 buffers (10.8% of the logic cells), 79% of them on
