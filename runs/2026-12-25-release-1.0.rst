@@ -245,8 +245,10 @@ same design either way. With gatesim beside it, the check started its proof
 from the same small first problem as the failing full run (11,204 bytes,
 against 197,176 alone) and then waited behind gatesim's Verilator builds, as
 in the full run; that run had not ended when this record was written, so
-``--only rtl,gatesim`` is the likely smallest reproduction but is not shown
-to fail. Why the
+``--only rtl,gatesim`` looked like the smallest reproduction; run to the
+end later with signoff 1.6d, it passed, and the smallest failing set found
+is rtl with gatesim, mutants, coverage and bench (record "RTL check beside
+other checks"). Why the
 check takes another course in those runs was not found, and the check's
 own code was not read. The row in ``signoff/pending`` stays 'tool:', with
 the runs of the check on its own standing in.

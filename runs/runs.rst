@@ -141,7 +141,7 @@ the revised RTL", "Parse loop trial", "Clock tree leaves", "Parse loop,
 second step", "Route of the parse loop change", "Route with the second leaf
 rule", "Parse loop, third step", "Route with full repair after the
 tree", "Route with placement repair", "Release 1.0: sign-off from a clean
-checkout" (with its rerun on signoff 1.6d), "Tree rework" and "Clock tree
-clusters". The figures
+checkout" (with its rerun on signoff 1.6d), "Tree rework", "Clock tree
+clusters" and "RTL check beside other checks". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.

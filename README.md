@@ -24,7 +24,10 @@ sign-off from a clean checkout"). A second clean run of the release on
 another machine, with version 1.6d of the sign-off command, gave the same
 databases and the same verdict; the check alone passed there too, and the
 two runs differ only in how the check paired the registers (section 9 of
-that record). It stands on a 'tool:' row in `signoff/pending`.
+that record). The smallest failing set found is five checks: `--only
+rtl,gatesim,mutants,coverage,bench` fails it, and the same set without
+bench passes it, on the same checkout and databases (run record "RTL check
+beside other checks"). It stands on a 'tool:' row in `signoff/pending`.
 Of the project's own checks all pass but the clock skew at FF read with
 the tree's placement parasitics, as the plan defines the limit (46 ps
 against 40 ps). With the final extraction the same tree reads 40 ps at FF
@@ -66,7 +69,8 @@ Closed in release 1.0:
 Open in release 1.0:
 
 - The rtl check fails in the full sign-off run and passes alone ('tool:'
-  row), with signoff 1.6 and 1.6d alike.
+  row), with signoff 1.6 and 1.6d alike; the smallest failing set found is
+  rtl with gatesim, mutants, coverage and bench.
 - Clock skew at FF is 46 ps against the plan's 40 ps on the release route
   with placement parasitics (40 ps with the final extraction).
 - Setup closes with +0.087 ps only, and only after the routed ECO.
@@ -185,15 +189,16 @@ The project needs the tools of the `chip` machine, used where they lie:
 ## Open items
 
 - The sign-off rtl check fails in every full run of these databases and
-  passes all 7 items when run alone (581 s at 4 jobs with signoff 1.6d) or
-  beside the bench, power, equiv or the structural checks. With 1.6 the
-  full runs gave 7,145 of 10,626 registers different, with 1.6d 7,386 of
-  10,159; in both, 348 of 878 macro inputs and `u_parser.cur_defer` first.
-  The full run's list of unproved points shows the check pairing
-  `u_parser.cur_defer` of the RTL with nothing and failing the registers
-  behind it; the check's reading scripts are the same in both runs.
-  Time-outs (`patience = 3`), load and job count did not change it, and the
-  smallest failing set of checks was not found. Its row in
+  passes all 7 items when run alone (546 to 581 s at 4 jobs with signoff
+  1.6d). With 1.6 the full runs gave 7,145 of 10,626 registers different,
+  with 1.6d 7,386 of 10,159; in both, 348 of 878 macro inputs and
+  `u_parser.cur_defer` first. The smallest failing set found is `--only
+  rtl,gatesim,mutants,coverage,bench` (7 jobs, 4,205 s); without bench the
+  same set passes (4,148 s), and so does every pair tried, the check beside
+  a second run of gatesim, and the check beside gatesim with `patience =
+  1`. The verdict thus follows which checks share the run while the check
+  waits behind the Verilator checks, not the design, the load or the
+  time-outs (run record "RTL check beside other checks"). Its row in
   `signoff/pending` is marked 'tool:'; the runs of the check on its own and
   the sign-off equiv check stand in.
 - Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
