@@ -74,9 +74,10 @@ module aging_scan
     end
   end
 
-  // A flow clear is due after 7 slots instead of 15, so that it ends within
-  // about 4,100 cycles under full message load.
-  assign sweep_urgent = (&slots_waited[2:0]) & (slots_waited[3] | clear_active);
+  // A sweep operation is due after 14 slots without one, and after 6 while a
+  // flow clear sweeps. A due operation can yield one slot to a message, so
+  // it starts within 16 slots, and within 8 during a clear.
+  assign sweep_urgent = (slots_waited >= 4'd14) | (clear_active & (slots_waited >= 4'd6));
 
   // --------------------------------------------------------------------------
   // Flow clear sequence
@@ -94,6 +95,8 @@ module aging_scan
   logic [7:0]   clear_word;
   logic         clear_last;
   logic         age_busy;
+  logic         clear_want;
+  logic         age_turn;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -124,7 +127,7 @@ module aging_scan
           end
         end
         CLEAR_SWEEP: begin
-          if (sweep_grant) begin
+          if (sweep_grant & sweep_clear) begin
             clear_word <= clear_word + 8'd1;
             if (clear_word == 8'hFF) begin
               clear_last <= 1'b1;
@@ -145,21 +148,26 @@ module aging_scan
   end
 
   assign clear_active = clear_state == CLEAR_SWEEP;
+  assign clear_want   = clear_active & ~clear_last;
 
   // --------------------------------------------------------------------------
   // Age sweep
   // --------------------------------------------------------------------------
 
   // An age operation waits for its result, because an age retire with a
-  // second expired entry keeps the sweep on the same word.
+  // second expired entry keeps the sweep on the same word. While a flow clear
+  // sweeps, the sweep operations alternate between clear and age, so the age
+  // sweep keeps every other one; a clear operation takes the turn of an age
+  // operation that still waits for its result.
   logic [7:0] age_word;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       age_word <= '0;
       age_busy <= 1'b0;
+      age_turn <= 1'b0;
     end else begin
-      if (sweep_grant & ~clear_active) begin
+      if (sweep_grant & ~sweep_clear) begin
         age_busy <= 1'b1;
       end else if (sweep_done) begin
         age_busy <= 1'b0;
@@ -167,11 +175,14 @@ module aging_scan
       if (age_busy & sweep_done & ~sweep_stay) begin
         age_word <= age_word + 8'd1;
       end
+      if (sweep_grant) begin
+        age_turn <= sweep_clear;
+      end
     end
   end
 
-  assign sweep_clear   = clear_active;
-  assign sweep_word    = clear_active ? clear_word : age_word;
-  assign sweep_request = ~age_busy & ~(clear_active & clear_last);
+  assign sweep_clear   = clear_want & (age_busy | ~age_turn);
+  assign sweep_word    = sweep_clear ? clear_word : age_word;
+  assign sweep_request = clear_want | ~age_busy;
 
 endmodule

@@ -247,7 +247,10 @@ module cuckoo_table
   logic                   any_armed;
   logic                   pressure;
   logic                   relocated_last;
+  logic                   message_last;
   logic                   message_ready;
+  logic                   sweep_due;
+  logic                   background_due;
   logic                   grant_urgent;
   logic                   grant_armed;
   logic                   grant_message;
@@ -285,14 +288,19 @@ module cuckoo_table
     end
   end
 
-  // Urgent sweep, armed relocation, message, then idle slots shared
-  // between sweep and relocation in turn.
+  // A message record takes every slot but the one after another message's,
+  // so a record alone in the block waits only for the operation in flight.
+  // After a message, a due sweep, an armed relocation or a relocation under
+  // pressure goes first, in that order. Idle slots are shared between sweep
+  // and relocation in turn.
   assign slot_open           = ~walk_active & ~op_valid;
   assign message_ready       = head_valid & event_room;
-  assign grant_urgent        = slot_open & sweep_request & sweep_urgent;
-  assign grant_armed         = slot_open & ~grant_urgent & (any_armed | pressure);
-  assign grant_message       = slot_open & ~grant_urgent & ~any_armed & ~pressure & message_ready;
-  assign slot_idle           = slot_open & ~grant_urgent & ~any_armed & ~pressure & ~message_ready;
+  assign sweep_due           = sweep_request & sweep_urgent;
+  assign background_due      = sweep_due | any_armed | pressure;
+  assign grant_message       = slot_open & message_ready & ~(message_last & background_due);
+  assign grant_urgent        = slot_open & sweep_due & ~grant_message;
+  assign grant_armed         = slot_open & ~sweep_due & (any_armed | pressure) & ~grant_message;
+  assign slot_idle           = slot_open & ~background_due & ~message_ready;
   assign grant_sweep_idle    = slot_idle & sweep_request & (idle_turn_sweep | ~any_candidate);
   assign grant_relocate_idle = slot_idle & any_candidate & ~grant_sweep_idle;
   assign grant_relocate      = grant_armed | grant_relocate_idle;
@@ -305,6 +313,7 @@ module cuckoo_table
     if (!reset_n) begin
       idle_turn_sweep <= 1'b1;
       relocated_last  <= 1'b0;
+      message_last    <= 1'b0;
       relocate_last   <= '0;
       lfsr            <= 16'hACE1;
     end else begin
@@ -314,6 +323,7 @@ module cuckoo_table
       end
       if (grant_message | grant_relocate | sweep_grant) begin
         relocated_last <= grant_relocate;
+        message_last   <= grant_message;
       end
       if (grant_relocate_idle | (grant_armed & ~any_armed)) begin
         relocate_last <= index_of(relocate_select);

@@ -131,6 +131,9 @@ module event_out
   assign ring_pop       = head_load & head_from_ring;
   assign ring_push      = arrival_valid & ~(head_load & ~head_from_ring);
 
+  // ev_tvalid also falls at the first edge with core_rst_n low, one edge
+  // before the registered reset, so that no event transfers at a later edge
+  // of the reset.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       ev_tvalid  <= 1'b0;
@@ -138,7 +141,7 @@ module event_out
       ring_read  <= RING'(1);
       ring_write <= RING'(1);
     end else begin
-      ev_tvalid  <= head_load | (ev_tvalid & ~ev_tready);
+      ev_tvalid  <= core_rst_n & (head_load | (ev_tvalid & ~ev_tready));
       ring_count <= ring_count + 3'(ring_push) - 3'(ring_pop);
       if (ring_push) begin
         ring_write <= {ring_write[RING-2:0], ring_write[RING-1]};

@@ -99,6 +99,12 @@ module tpe_tb;
   // still busy after this many cycles is being held.
   localparam int CLEAR_CYCLES   = 1000;
 
+  // Under full message load an age operation comes within 16 slots, 32
+  // cycles, also while a flow clear sweeps. The sweep limit allows one more
+  // operation, which may have sampled the time before an expiry.
+  localparam int AGE_OP_LOADED   = 32;
+  localparam int AGE_SWEEP_LIMIT = 257 * AGE_OP_LOADED;
+
   // A process woken by a clock edge runs ahead of that edge's flops in this
   // simulator, so it drives only after this delay.
   localparam real DRIVE_DELAY   = 0.05;
@@ -183,11 +189,14 @@ module tpe_tb;
   int      sink_percent = 0;
   logic    sink_ready = 1'b0;
 
-  // A sink held in the same reset never takes a beat during core reset
-  assign ev_tready = sink_ready & core_rst_n;
+  // The sink shares the core reset unless a step lets it run through it
+  bit      sink_in_reset = 0;
+  assign ev_tready = sink_ready & (core_rst_n | sink_in_reset);
 
   bit      core_in_reset = 1'b1;
   int      core_reset_edges = 0;
+  int      reset_transfers = 0;
+  int      ev_low_edge = 0;
   int      core_resets = 0;
   longint  release_cycle = 0;
   bit      walk_watch = 0;
@@ -203,6 +212,7 @@ module tpe_tb;
   longint  tready_low_cycles = 0;
   bit [28:0] timeout_keys[$];
   longint    timeout_cycles[$];
+  bit [28:0] refused_keys[$];
   int        driven_clear [$];
   int        driven_owner [$];
 
@@ -219,6 +229,7 @@ module tpe_tb;
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         core_reset_edges = 0;
+        ev_low_edge = 0;
         core_resets++;
         sb.reset();
         ev_held = 1'b0;
@@ -226,8 +237,10 @@ module tpe_tb;
       core_reset_edges++;
       if (in_tready)
         fail($sformatf("in_tready high at an edge with core_rst_n low (reset edge %0d, cycle %0d)", core_reset_edges, cycle));
-      if (ev_tvalid && core_reset_edges > 2)
-        fail("ev_tvalid high during core reset");
+      if (ev_tvalid && core_reset_edges > 1)
+        fail($sformatf("ev_tvalid high at core reset edge %0d (cycle %0d)", core_reset_edges, cycle));
+      if (!ev_tvalid && ev_low_edge == 0)
+        ev_low_edge = core_reset_edges;
     end
     else if (core_in_reset) begin
       core_in_reset = 1'b0;
@@ -282,13 +295,21 @@ module tpe_tb;
     end
     else if (core_rst_n && ev_held)
       fail("ev_tvalid fell before the event was taken");
-    if (ev_tvalid && ev_tready) begin
+    // An event taken at a reset edge is lost with the scoreboard's state
+    if (ev_tvalid && ev_tready && !core_rst_n) begin
+      reset_transfers++;
+      if (core_reset_edges > 1)
+        fail($sformatf("event transferred at core reset edge %0d (cycle %0d)", core_reset_edges, cycle));
+    end
+    else if (ev_tvalid && ev_tready) begin
       sb.observe(tpe_event_t'(ev_tdata), ev_present, units);
       seen = tpe_event_t'(ev_tdata);
       if (seen.kind == EV_TIMEOUT) begin
         timeout_keys.push_back({seen.flow, seen.id});
         timeout_cycles.push_back(cycle);
       end
+      if (seen.kind == EV_TABLE_FULL)
+        refused_keys.push_back({seen.flow, seen.id});
       last_event_cycle = cycle;
       events_total++;
     end
@@ -1458,8 +1479,41 @@ module tpe_tb;
     wait_idle(20);
   endtask
 
+  // Twelve keys of one bucket pair leave four entries in the stash, so
+  // relocation under pressure runs in every other slot while lone responses
+  // arrive. A relocation is not contention, so each response keeps the
+  // latency limit.
+  task automatic latency_beside_stash();
+    localparam int        RESPONSES = 16;
+    localparam bit [15:0] PAIR_WORDS = 16'h7A70;
+    bit [15:0] tids [12] = '{16'h6B1B, 16'h7B1B, 16'h6A3A, 16'h7A3A, 16'h1020, 16'h0020,
+                             16'h1101, 16'h0101, 16'h4DBD, 16'h5DBD, 16'h4C9C, 16'h5C9C};
+
+    set_time_shift(10);
+    for (int f = 0; f < 12; f++) begin
+      if (bucket_words({9'(f), 4'h0, tids[f]}) != PAIR_WORDS)
+        fail($sformatf("bench: key of flow %0d is not in words %04h", f, PAIR_WORDS));
+      modbus_request(f, tids[f], 8'h03);
+    end
+    wait_idle(20);
+
+    sb.latency_max     = 0;
+    sb.latency_samples = 0;
+    sb.measure         = 1'b1;
+    for (int r = 0; r < RESPONSES; r++)
+      modbus_response(20, 16'($urandom), 8'h03, 8'h00, $urandom_range(60, 140));
+    wait_idle(20);
+    sb.measure = 1'b0;
+    $display("latency: %0d lone responses beside four stash entries, worst %0d cycles",
+             sb.latency_samples, sb.latency_max);
+    if (sb.latency_samples != RESPONSES)
+      fail($sformatf("latency beside the stash measured %0d responses, expected %0d", sb.latency_samples, RESPONSES));
+    sb.drain(now_units());
+  endtask
+
   task automatic test_latency();
     set_time_shift(0);
+    sb.latency_limit = 9;
     latency_series(PROTO_MODBUS, 1'b0, 40);
     latency_series(PROTO_MODBUS, 1'b1, 41);
     latency_series(PROTO_DNP3, 1'b0, 42);
@@ -1467,6 +1521,7 @@ module tpe_tb;
       fail($sformatf("latency run measured %0d responses, expected 48", sb.latency_samples));
     checkpoint("latency");
     $display("FIGURE latency_cycles %0d", sb.latency_max);
+    latency_beside_stash();
   endtask
 
   // ==========================================================================
@@ -1612,6 +1667,49 @@ module tpe_tb;
     checkpoint("after resets");
     $display("reset run: worst walk %0d cycles, %0d APB errors seen, %0d first-cycle accesses delayed by a busy master",
              walk_max, apb_errors_seen, first_cycle_misses);
+    if (kind == 0)
+      reset_under_event_stall();
+  endtask
+
+  // The sink turns ready in the first cycle of the reset, so only ev_tvalid
+  // keeps events from transferring at the later reset edges. The beats left
+  // waiting at ingress keep in_tvalid high through the reset.
+  task automatic reset_under_event_stall();
+    int flow;
+    int transfers;
+
+    flow = 0;
+    while (traffic_member[flow])
+      flow++;
+    sink_mode = SINK_STALL;
+    for (int t = 0; t < 20; t++)
+      modbus_response(flow, 16'(t), 8'h03);
+    wait_cycles(150);
+    if (!ev_tvalid || !in_tvalid || in_tready || beat_q.size() == 0)
+      fail("bench: the event FIFO was not full behind a stalled sink before the reset");
+
+    transfers = reset_transfers;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n    <= 1'b0;
+    sink_ready    <= 1'b1;
+    sink_mode      = SINK_READY;
+    sink_in_reset  = 1'b1;
+    repeat (CORE_RESET_MIN) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n    <= 1'b1;
+    sink_in_reset  = 1'b0;
+    walk_measure   = 1'b1;
+    $display("reset run: %0d events transferred at the edges of a core reset, ev_tvalid low from reset edge %0d",
+             reset_transfers - transfers, ev_low_edge);
+    if (reset_transfers - transfers > 1)
+      fail($sformatf("%0d events transferred during one core reset, at most 1 may", reset_transfers - transfers));
+    if (ev_low_edge == 0 || ev_low_edge > 2)
+      fail($sformatf("ev_tvalid low only from core reset edge %0d, not after the first", ev_low_edge));
+
+    wait_core_ready();
+    wait_idle(20);
+    sb.drain(now_units());
   endtask
 
   // ==========================================================================
@@ -2108,7 +2206,10 @@ module tpe_tb;
   // flow sweeps, and two lookups free two slots of sub-table 1. Both stash
   // entries must move into the freed slots ahead of a flood of lookups, so
   // that the aging sweep retires the keys of each bucket word in macro order.
+  // The age sweep runs beside the clear, so the keys' timeout outlasts the
+  // clear and a jump of the time base expires them together after it.
   task automatic bucket_pair_arming(bit [28:0] keys[$]);
+    localparam int ARMING_TIMEOUT = 12000;
     bit [15:0] words;
     int        slot_keys[2][$];
     bit [28:0] in_order[$];
@@ -2116,17 +2217,19 @@ module tpe_tb;
     bit [28:0] got[$];
     int        baseline;
     int        clear_flow;
+    longint    issued;
 
     clear_flow = 150;
     words      = bucket_words(keys[0]);
     slot_keys[0] = '{0, 2, 4, 6};
     slot_keys[1] = '{8, 9, 5, 7};
 
-    reg_write(REG_TIMEOUT_MODBUS, 2000);
+    reg_write(REG_TIMEOUT_MODBUS, ARMING_TIMEOUT);
     wait_idle(50);
     reg_write(REG_FLOW_CLEAR, clear_flow);
     sb.flow_clear(clear_flow, cycle, now_units());
     wait_cycles(50);
+    issued = now_units();
     for (int i = 0; i < 10; i++)
       modbus_request(keys[i][28:20], keys[i][15:0], 8'h03);
     modbus_response(keys[1][28:20], keys[1][15:0], 8'h03);
@@ -2137,7 +2240,7 @@ module tpe_tb;
 
     baseline = sb.kinds[EV_TIMEOUT];
     timeout_keys.delete();
-    time_jump = 2500;
+    time_jump = issued + ARMING_TIMEOUT + 500 - now_units();
     wait_kind(EV_TIMEOUT, baseline + 8, 20000, "timeouts of eight keys of one bucket pair");
     if (beat_q.size() == 0)
       fail("bench: the lookups ran out before the eight timeouts");
@@ -2681,7 +2784,54 @@ module tpe_tb;
   // Run: hazards
   // ==========================================================================
 
+  // One key of a flow in each sixteenth of the words, both hashes alike, so
+  // that the key sits in its word whichever bucket it takes. Returns the
+  // longest run of words from one key's word to the next.
+  function automatic int spread_keys(int flow, ref bit [28:0] keys[$]);
+    bit [28:0] key;
+    bit [15:0] words;
+    bit        found [16];
+    int        used[$];
+    int        longest;
+    keys.delete();
+    for (int t = 0; t < 65536 && keys.size() < 16; t++) begin
+      key   = {9'(flow), 4'h0, 16'(t)};
+      words = bucket_words(key);
+      if (words[7:0] == words[15:8] && !found[words[7:4]]) begin
+        found[words[7:4]] = 1'b1;
+        keys.push_back(key);
+        used.push_back(words[7:0]);
+      end
+    end
+    if (keys.size() != 16)
+      fail($sformatf("bench: found %0d keys spread over the table, not 16", keys.size()));
+    used.sort();
+    longest = used[0] + 256 - used[$];
+    for (int i = 1; i < used.size(); i++)
+      if (used[i] - used[i - 1] > longest)
+        longest = used[i] - used[i - 1];
+    return longest;
+  endfunction
+
+  // TIMEOUT events of one flow since the list was emptied, with the cycles
+  // of the first and the last after a start
+  function automatic int flow_timeouts(int flow, longint start, output longint first, output longint last);
+    int count;
+    count = 0;
+    first = -1;
+    last  = -1;
+    foreach (timeout_keys[i])
+      if (timeout_keys[i][28:20] == flow) begin
+        if (count == 0)
+          first = timeout_cycles[i] - start;
+        last = timeout_cycles[i] - start;
+        count++;
+      end
+    return count;
+  endfunction
+
   task automatic test_hazards();
+    localparam int SPREAD_FLOW = 170;
     int          flow;
     int          baseline;
     byte_queue_t message;
@@ -2701,6 +2851,13 @@ module tpe_tb;
     longint      stalls_start;
     int          k;
     byte_queue_t empty;
+    bit [28:0]   keys[$];
+    longint      issued;
+    longint      expired;
+    int          spread_count;
+    longint      spread_first;
+    longint      spread_last;
+    int          first_limit;
 
     set_time_shift(0);
 
@@ -2956,8 +3113,19 @@ module tpe_tb;
     wait_idle(50);
 
     // Clear of an idle flow while other flows keep the message queue full
-    // with back-to-back lookups for longer than the clear may take
+    // with back-to-back lookups for longer than the clear may take. Keys of
+    // another flow, one in every sixteenth word, expire early in the clear.
+    // Their requests come 15,000 units ahead of the cleared flow's, so that
+    // a timeout of 20,000 units expires them alone until the clear ends.
     flow = 150;
+    first_limit = (spread_keys(SPREAD_FLOW, keys) + 1) * AGE_OP_LOADED;
+    reg_write(REG_TIMEOUT_MODBUS, 20000);
+    foreach (keys[i])
+      modbus_request(SPREAD_FLOW, keys[i][15:0], 8'h03);
+    wait_idle(20);
+    issued    = now_units();
+    time_jump = 15000;
+    wait_cycles(4);
     for (int t = 1; t <= 4; t++)
       modbus_request(flow, 16'(t), 8'h03);
     wait_idle(50);
@@ -2967,7 +3135,21 @@ module tpe_tb;
     reg_write(REG_FLOW_CLEAR, flow);
     sb.flow_clear(flow, cycle, now_units());
     cycle_start = cycle;
-    wait_clear_done(10000);
+
+    wait_cycles(100);
+    timeout_keys.delete();
+    timeout_cycles.delete();
+    time_jump = issued + 20001 - now_units();
+    expired   = cycle + 1;
+    while (flow_timeouts(SPREAD_FLOW, expired, spread_first, spread_last) == 0 && cycle - expired <= first_limit)
+      @(posedge core_clk);
+    reg_read(REG_STATUS, value);
+    if (spread_first < 0)
+      fail($sformatf("no TIMEOUT within %0d cycles of expiry while a flow clear sweeps under full load",
+                     first_limit));
+    else if (!value[1])
+      fail("bench: the flow clear ended before the first TIMEOUT");
+    wait_clear_done(10000 - int'(cycle - cycle_start));
     $display("hazards: flow clear beside a full message queue took %0d cycles, %0d beats still waiting",
              cycle - cycle_start, beat_q.size());
     if (beat_q.size() == 0)
@@ -2977,6 +3159,20 @@ module tpe_tb;
     for (int t = 1; t <= 4; t++)
       modbus_response(flow, 16'(t), 8'h03);
     wait_idle(50);
+
+    // Every key within one age sweep of its expiry
+    while (flow_timeouts(SPREAD_FLOW, expired, spread_first, spread_last) < keys.size() &&
+           cycle - expired <= AGE_SWEEP_LIMIT)
+      wait_cycles(16);
+    spread_count = flow_timeouts(SPREAD_FLOW, expired, spread_first, spread_last);
+    $display("hazards: %0d of %0d keys timed out beside a flow clear under load, %0d to %0d cycles after expiry, first within %0d",
+             spread_count, keys.size(), spread_first, spread_last, first_limit);
+    if (spread_count != keys.size())
+      fail($sformatf("%0d of %0d expired keys timed out", spread_count, keys.size()));
+    else if (spread_last > AGE_SWEEP_LIMIT)
+      fail($sformatf("a key timed out %0d cycles after expiry, more than one age sweep of %0d",
+                     spread_last, AGE_SWEEP_LIMIT));
+    reg_write(REG_TIMEOUT_MODBUS, TIMEOUT_DEFAULT);
 
     // Clear written while a long segment of the flow is being accepted. Its
     // first beat came before the clear, so its later beats are not held.
@@ -3244,6 +3440,32 @@ module tpe_tb;
     checkpoint("registers");
   endtask
 
+  // ==========================================================================
+  // Capacity measurement
+  // ==========================================================================
+
+  // Distinct random keys at the full insert rate, never answered. The keys
+  // ahead of the first refused one are all held.
+  task automatic test_capacity();
+    bit [28:0] key;
+    int        order [bit [28:0]];
+
+    refused_keys.delete();
+    while (order.num() < 2100) begin
+      key = {9'($urandom_range(0, FLOWS - 1)), 4'h0, 16'($urandom)};
+      if (!order.exists(key)) begin
+        order[key] = order.num();
+        modbus_request(key[28:20], key[15:0], 8'h03);
+      end
+    end
+    wait_idle(50);
+    if (refused_keys.size() == 0)
+      $display("capacity: no TABLE_FULL after %0d requests", order.num());
+    else
+      $display("capacity: first TABLE_FULL with %0d entries held, %0d of %0d requests refused",
+               order[refused_keys[0]], refused_keys.size(), order.num());
+  endtask
+
   initial begin : main
     time_step     = 1;
     time_jump     = 0;
@@ -3285,6 +3507,7 @@ module tpe_tb;
       "dnp3":            test_dnp3();
       "hazards":         test_hazards();
       "registers":       test_registers();
+      "capacity":        test_capacity();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -145,6 +145,7 @@ package tpe_tb_pkg;
     record_t       requests_seen[$];
 
     bit            measure;
+    int            latency_limit;
     int            latency_max;
     int            latency_samples;
     int            latency_max_all;
@@ -156,6 +157,7 @@ package tpe_tb_pkg;
       records_total   = 0;
       keep_requests   = 1'b0;
       measure         = 1'b0;
+      latency_limit   = 0;
       latency_max     = 0;
       latency_samples = 0;
       latency_max_all = 0;
@@ -400,6 +402,9 @@ package tpe_tb_pkg;
             latency_samples++;
             if (latency > latency_max)
               latency_max = latency;
+            if (latency_limit > 0 && latency > latency_limit)
+              error($sformatf("event presented %0d cycles after its header, above %0d: %s",
+                              latency, latency_limit, describe(e)));
           end
         end
         return;
