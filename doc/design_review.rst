@@ -13,9 +13,10 @@ The plan was reviewed before design work by working concrete cases through it.
 The findings R1 to R13 came from the first review, and R14 to R18 from a
 second reading of the plan against the requirements. R19 came from a table
 model run while the RTL was written, and R20 and R21 from the testbench. Every
-finding below held for the plan as it then stood. The fix is now part of the
-specification, and the last column names the testbench run (``+test=NAME``) or
-flow run that shows it handled.
+finding R1 to R21 held for the plan as it then stood. Its fix is part of the
+specification, and the last column names the testbench run (``+test=NAME``)
+or flow run that shows it handled. R22 and R23 are open: they have no fix in
+the design or the testbench, and no run covers them.
 
 2. Findings
 ===========
@@ -41,13 +42,13 @@ The findings are listed below with their failing case, severity and fix.
          no-acknowledge requests gave false events.                 section 2.4). IIN2 gives the exception class.
    R5    Two-choice insert without displacement refused   medium    A relocation with both buckets full swaps the       fill
          inserts from about 1,440 entries.                          stash entry with a random resident.
-   R6    After a reset or a bad CRC, garbage set the      high      The protocol is set only when unknown and only      dnp3, core_reset
+   R6    After a reset or a bad CRC, garbage set the      high      The protocol is set only when unknown and only      dnp3, reset_core
          flow's protocol anew.                                      on a checked header. Errors enter a silent hunt.
-   R7    A 32-cycle core reset was shorter than the       high      48-cycle minimum core reset and a four-phase        cdc_resets
+   R7    A 32-cycle core reset was shorter than the       high      48-cycle minimum core reset and a four-phase        reset_handshake
          handshake round trip, so a write could be                  handshake that waits for the request to fall
          performed after its error.                                 after reset.
-   R8    A beat transferred at the first reset edge and   high      ``in_tready`` and ``apb_pready`` gated by their     core_reset, apb_reset
-         was lost. ``apb_pready`` had the same fault.               raw reset ports. An assertion checks every run.
+   R8    A beat transferred at the first reset edge and   high      ``in_tready`` and ``apb_pready`` gated by their     every run's
+         was lost. ``apb_pready`` had the same fault.               raw reset ports. An assertion checks every run.     assertion
    R9    A 1.1 ms event stall stopped the sweep past a    medium    Age operations go on while the FIFO is full and     aging
          20-bit wrap, and a timeout was lost.                       mark entries, reported later as late.
    R10   One feed point per bump gave 4 to 8% static      high      Wide M6 and M7 straps, wide M5 over macros, each    sign-off ``ir``
@@ -85,7 +86,18 @@ The findings are listed below with their failing case, severity and fix.
    R21   A flow clear under about 1,000 outstanding       medium    Relocation goes on during the sweep and skips       workload
          entries paused relocation for all 256 sweep                stash entries of the cleared flow. A resident
          words, so the stash filled and 135 inserts                 of the flow swapped into the stash is deleted by
-         were refused (``workload``, seed 1).                       the clear operation of its word. The clear is due
-                                                                    after 7 slots instead of 15, so it ends in half
-                                                                    the time.
+         were refused (``workload``, seed 1).                       the clear operation of its word. During the clear
+                                                                    a sweep operation is due after 6 slots, and clear
+                                                                    and age operations take the sweep slots in turn.
+   R22   Hold repair puts 6,006 buffers on scan shift     medium    Open. Ordering each chain strip by clock branch     --
+         paths (79% of the hold buffers of release                  and leaf ahead of location would remove most of
+         1.0), because the chains are stitched by                   them (plan, section 5.2), and is not done.
+         location and most links cross clock branches
+         or leaves. Their short links add to the wiring
+         on M2.
+   R23   The flow clear check of ``workload`` counts      medium    Open. A check that counts only refusals below       --
+         every refusal during the clear, whatever the               1,500 entries, and an assertion that looks for
+         occupancy. No assertion covers the stash hold              entries of the cleared flow in the stash and in
+         and the swap cases of R21 (plan, section                   swept words, would close it.
+         2.13), which no run exercises.
    ====  ===============================================  ========  ==================================================  ====================

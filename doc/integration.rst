@@ -108,9 +108,10 @@ flow from the floorplan on. The resulting order is given below.
 3.1 Layers
 ----------
 
-The block uses M1 to M7 and nothing above, so the chip can route over it on
-M8 and M9. The use of each layer is given below, with the routed wire
-length of the detailed router.
+The block uses M1 to M7 and nothing above. The stack has no layer above
+M7, and the LEF abstract obstructs M1 to M7 over the block (below), so the
+chip routes round each block. The use of each layer is given below, with the
+routed wire length of the detailed router.
 
 .. table:: Layer use
 
@@ -280,20 +281,23 @@ as the RTL implements them, are given below.
    Reset       Minimum      Effect when asserted alone
    ==========  ===========  ========================================================================
    core_rst_n  48 core_clk  clears every core register, then a 256-cycle walk writes 0 to the
-               cycles       context and table macros. ``in_tready`` and ``ev_tvalid`` stay low
-                            until the walk is done. Events in the FIFO and the table's entries
-                            are lost, and configuration and counters return to their reset values.
-                            STATUS.CORE_READY falls about two APB cycles later. A core register
-                            access in progress then ends with ``apb_pslverr``, and so does every
-                            new one until CORE_READY is 1 again. ID and STATUS stay readable.
-                            After the reset the core takes a request only once it has seen the
-                            request low.
+               cycles       context and table macros. ``ev_tvalid`` falls at the first reset edge,
+                            so an event can transfer at that edge but at no later one, and
+                            ``in_tready`` and ``ev_tvalid`` stay low until the walk is done. Events
+                            in the FIFO and the table's entries are lost, and configuration and
+                            counters return to their reset values. STATUS.CORE_READY falls about two
+                            APB cycles later. A core register access in progress then ends with
+                            ``apb_pslverr``, and so does every new one until CORE_READY is 1 again.
+                            ID and STATUS stay readable. After the reset the core takes a request
+                            only once it has seen the request low.
    apb_rst_n   4 apb_clk    clears the APB side of the handshake and drops its request, and
-               cycles       ``apb_pready`` is held low. A request that the core has already taken
-                            is still performed, and the master sees no completion. A setup phase
-                            seen at the last reset edge is kept and served. The core side blocks
-                            new requests while it sees the APB reset. Core registers, counters and
-                            traffic are not affected.
+               cycles       ``apb_pready`` is held low. A request that the core has already taken is
+                            still performed, and the master sees no completion. An access whose
+                            setup phase is seen at an edge where ``apb_rst_n`` is low ends with
+                            ``apb_pslverr`` and has no effect, unless it reads ID or STATUS at the
+                            last such edge. An access set up in the first cycle after the reset is
+                            served normally. The core side blocks new requests while it sees the APB
+                            reset. Core registers, counters and traffic are not affected.
    ==========  ===========  ========================================================================
 
 The 48 cycles cover the handshake's round trip of about 42 ns, so that an
@@ -367,8 +371,10 @@ simulation. No test patterns were generated.
 
 Registers are reached over APB as described in the interface document,
 section 6. ID and STATUS answer in the first access cycle. Every other
-register lies in the core domain and takes 4 APB cycles after an idle gap
-and 5 right after another core access. Software must wait for
+register lies in the core domain. An access to it takes 5 APB cycles from
+the setup phase to the cycle with ``apb_pready`` high when at least one idle
+cycle precedes the setup phase, and 6 when the setup phase directly follows
+the completing cycle of another core register access. Software must wait for
 STATUS.CORE_READY after a core reset before it programs the block. The
 registers that the chip's software sets up are listed below.
 
@@ -380,7 +386,8 @@ registers that the chip's software sets up are listed below.
    TIMEOUT_MODBUS,         request timeout in units of the time window, bits 18:0, reset
    TIMEOUT_DNP3            500,000 units
    TIME_SHIFT              selects ``time_base[SHIFT+19:SHIFT]`` as the time window,
-                           reset 10, saturated at 12
+                           reset 10, saturated at 12. Change it only while OCCUPANCY
+                           is 0 (interface document, section 6.2)
    MODBUS_ALLOW0..3,       one allow bit for each function code 0 to 127, reset all
    DNP3_ALLOW0..3          allowed. Codes of 128 and above are never allowed
    counters 0x100..0x13C   16 counters of 32 bits that wrap, cleared by core reset only

@@ -106,7 +106,9 @@ mix of flows. It may deassert ``in_tready`` only in the cases below.
   the table is busy (one table operation every two cycles) or the event
   output is stalled.
 * When the first beat of a segment belongs to a flow that is being cleared
-  (section 6.6). The beat waits until the clear is done.
+  (section 6.3). The block accepts that beat and at most one beat after it,
+  of any flow, holds both, and then keeps ``in_tready`` low until the clear
+  is done.
 
 4. Time base
 ============
@@ -145,7 +147,8 @@ Every event is one 128-bit record with the fields below. Spare bits are 0.
    ==========  ===========  ===================================================
    127:124     kind         event kind, table 5.3
    123         proto        0 Modbus/TCP, 1 DNP3
-   122         dir          direction of the message that caused the event
+   122         dir          ``in_tuser`` of the message that caused the event,
+                            for DNP3 as well
    121         late         the request had been marked timed out
    120         not_allowed  the request's function code is outside its allow list
    119:117     spare        0
@@ -194,9 +197,10 @@ the flow was set to, and for CRC_ERROR it is 1.
 
 Further field rules:
 
-* For a Modbus response, ``detail`` is the exception code byte when bit 7 of
-  the response's function code is set, else 0. For a DNP3 response it is the
-  IIN2 byte.
+* For EXCEPTION and UNMATCHED, ``detail`` is the IIN2 byte of a DNP3
+  response. For a Modbus response it is the exception code byte when bit 7
+  of the response's function code is set, else 0. PAIRED and FC_MISMATCH
+  carry ``detail`` 0.
 * A Modbus response is PAIRED when its function code equals the request's,
   EXCEPTION when it equals the request's with bit 7 set, and FC_MISMATCH
   otherwise. A DNP3 response (function code 0x81) is EXCEPTION when any of
@@ -211,6 +215,14 @@ Further field rules:
 * Parse error reasons: 1 MBAP protocol identifier not 0, 2 MBAP length out of
   range, 3 DNP3 start bytes not 0x05 0x64, 4 DNP3 length below 5. CRC error
   places: 1 link header, 2 data block.
+
+The table has 2,048 slots and an eight-entry stash, but an insert is refused
+once both buckets of its key and the stash are full. With random keys no
+insert is refused up to 1,500 outstanding requests (plan, section 2.7), and
+the first TABLE_FULL comes at 1,600 to 1,800 outstanding requests, 78 to 88%
+of the 2,048 that the table is sized for. A refused request is reported
+once, with TABLE_FULL, and is then never paired or timed out, so its
+response gives UNMATCHED.
 
 5.4 Key identifier
 ------------------
@@ -233,8 +245,10 @@ are byte addresses of 32-bit registers. ``ID`` and ``STATUS`` are held in the
 APB domain and complete in the first access cycle. Every other register is
 held in the core domain: the access is passed to the core by a four-phase
 request and acknowledge handshake, and ``apb_pready`` stays low until the
-acknowledge returns. Such an access takes 4 APB cycles after an idle gap, and
-5 when it closely follows another core register access. ``apb_prdata`` is 0
+acknowledge returns. Such an access takes 5 APB cycles, from its setup phase
+to the cycle with ``apb_pready`` high, when at least one idle cycle precedes
+the setup phase. It takes 6 when the setup phase directly follows the
+completing cycle of another core register access. ``apb_prdata`` is 0
 whenever ``apb_pready`` is low, except at an edge where ``apb_rst_n`` is
 low: the reset gate acts on ``apb_pready`` alone, so that no further path
 runs from an input to an output.
@@ -245,6 +259,9 @@ An access ends with ``apb_pslverr`` high, and has no effect, when:
 * a read-only register is written,
 * the core is in reset or in its reset walk when the access starts, or enters
   reset before the access is acknowledged,
+* the setup phase is seen at an edge where ``apb_rst_n`` is low, unless the
+  access reads ``ID`` or ``STATUS`` and that edge is the last one of the
+  reset,
 * ``FLOW_CLEAR`` is written while a clear is in progress.
 
 ``apb_prdata`` is 0 on writes and on errors.
@@ -272,12 +289,17 @@ domain that holds the register.
    ======  ==================  ======  ==========  ==============================================
 
 * ``STATUS.CORE_READY`` is 1 while the core is out of reset and its reset walk
-  is done, as seen through a synchronizer. ``STATUS.CLEAR_BUSY`` is 1 from the
-  write of ``FLOW_CLEAR`` until the clear is done.
+  is done, as seen through a synchronizer. The synchronizers take no reset,
+  so the bit is valid in the first access after ``apb_rst_n`` rises.
+  ``STATUS.CLEAR_BUSY`` is 1 from the write of ``FLOW_CLEAR`` until the clear
+  is done.
 * ``TIMEOUT_*`` keep bits 18:0 of the written value, so that every timeout is
   below 2^19 units. Upper bits read as 0.
 * ``TIME_SHIFT`` stores the written 32-bit value saturated at 12, so that a
-  write of 0x10 reads back as 12.
+  write of 0x10 reads back as 12. It must be changed only while
+  ``OCCUPANCY`` is 0. Issue times already in the table belong to the old
+  window and are compared with the new one, so those entries time out early
+  or late, with latencies that mean nothing.
 * Bit ``n`` of ``MODBUS_ALLOWk`` allows function code ``32k+n``. A request
   whose function code is 128 or above is never allowed. DNP3 works alike.
 
@@ -295,10 +317,12 @@ be given to a new connection. The clear:
 4. removes every table and stash entry of the flow, without events,
 5. then clears ``CLEAR_BUSY``.
 
-A clear takes at most 10,000 core cycles under full load. Software reads
-``STATUS`` or ``FLOW_CLEAR`` until busy is 0 before it lets the flow engine
-send the new connection's data. Segments held at ingress meanwhile are parsed
-as the new connection's.
+The aging scan goes on during the clear, so an entry of the flow that times
+out before the clear reaches its table word can still be retired with
+TIMEOUT. A clear takes at most 10,000 core cycles under full load. Software
+reads ``STATUS`` or ``FLOW_CLEAR`` until busy is 0 before it lets the flow
+engine send the new connection's data. Segments held at ingress meanwhile
+are parsed as the new connection's.
 
 6.4 Counters
 ------------
@@ -347,14 +371,18 @@ reset state is passed to the other through a synchronizer.
                                      lost. An APB access in progress ends with an error.
    apb_rst_n     4 apb_clk cycles    clears the APB slave and abandons a handshake in progress.
                                      A request that has reached the core may still be performed,
-                                     and the master sees no completion. Core registers keep their
-                                     values.
+                                     and the master sees no completion. An access set up at an
+                                     edge of the reset ends as section 6.1 states. Core registers
+                                     keep their values.
    ============  ==================  =============================================================
 
 * ``in_tready`` is 0 while ``core_rst_n`` is low, through a gate on the raw
   port, so that no beat transfers at an edge where the reset is low. It stays
   0 during the reset walk.
-* ``ev_tvalid`` is 0 during core reset and the reset walk.
+* ``ev_tvalid`` is 0 from the first edge at which ``core_rst_n`` is low until
+  the reset walk is done. An event presented before that edge can still
+  transfer at it, because the block samples the reset there, but no event
+  transfers at a later edge of the reset.
 * ``apb_pready`` is 0 while ``apb_rst_n`` is low, through a gate on the raw
   port.
 * These two gates are the only paths from an input to an output.
@@ -388,7 +416,13 @@ is given below.
    request and response of one key in one beat   they are performed in stream order.
    flow clear and a segment in flight            the segment is finished first (section 6.3), and its table
                                                  operations are performed before the entries are removed.
-   flow clear and a later segment of the flow    the segment waits at ingress until the clear is done.
+   flow clear and a later segment of the flow    the segment's first beat, and at most one beat after it, are
+                                                 accepted and held at ingress until the clear is done
+                                                 (section 3.2).
+   flow clear and the connection of a segment    a segment whose first beat is accepted before the setup phase of
+                                                 the ``FLOW_CLEAR`` write belongs to the old connection, and one
+                                                 accepted after the write completes to the new one. A segment
+                                                 accepted in between can belong to either.
    APB write and a function-code check           a check uses the register value of the cycle of its table
                                                  operation. The write's acknowledge returns after the register
                                                  changed, so every message whose header ends after the write

@@ -268,10 +268,12 @@ sees the SRAM outputs at time zero. The operations are:
 * **Check** (request without response). No table access. It gives NOT_ALLOWED
   when its function code is outside the allow list.
 * **Relocate** (stash to a bucket). Each stash entry keeps both its bucket
-  indices. A relocation is armed when a delete or an age retire frees a slot
-  in one of them, or when a slot has no message waiting, and takes every
-  other slot ahead of messages while four or more stash entries are held
-  (section 2.10). It reads both buckets
+  indices. A stash entry is armed when a delete or an age retire frees a
+  slot in one of its buckets. An armed entry is relocated ahead of idle
+  work, in the slot after a message when messages are waiting. While four
+  or more stash entries are held, a relocation takes every other slot in
+  the same way. Other relocations share the slots that no message needs
+  with the sweep (sections 2.9 and 2.10). A relocation reads both buckets
   and moves the stash entry into a free slot, or, with both full, swaps it
   with a resident picked by a 16-bit LFSR, which then takes its place in the
   stash with its own bucket indices.
@@ -283,12 +285,18 @@ sees the SRAM outputs at time zero. The operations are:
   and a later sweep retires it with TIMEOUT, late = 1 and latency 0xFFFFF.
   The sweep stays on a word until no entry there has timed out.
 
-Message operations have priority, and age gets at least one slot in 16, so a
-sweep of 256 words takes at most 8,192 cycles. Age operations go on while the
-event FIFO is full, so no entry can pass a wrap of the 20-bit time unseen,
-since every timeout is below 2^19 units. Every table operation gives at most
-one event. No insert is refused up to 1,500 outstanding entries with random
-keys; the ``fill`` run of the testbench holds the table there.
+Message operations take most slots. Under full message load a sweep operation
+starts within 16 slots, and within 8 while a flow clear sweeps. Sweep
+operations then alternate between clear and age (section 2.9), so the age
+sweep gets at least one slot in 16 and takes at most 8,192 cycles for its 256
+words whether or not a clear runs. A clear sweep gets at least one slot in 16
+as well. Age operations go on while the event FIFO is full, so no entry can
+pass a wrap of the 20-bit time unseen, since every timeout is below 2^19
+units. Every table operation gives at most one event. No insert is refused up
+to 1,500 outstanding entries with random keys, and the ``fill`` run of the
+testbench holds the table there. The first refusal with random keys comes
+later, at the figure given with TABLE_FULL in the interface document, section
+5.3.
 
 2.8 Flow clear
 --------------
@@ -297,37 +305,48 @@ A flow clear (interface, section 6.3) holds new segments of the flow at
 ingress, waits until no live copy of its context remains in the parser stages
 or the write-back cache, writes its context word to the reset value, and
 then sweeps all 256 table words and the stash, deleting the flow's entries
-without events. The sweep takes the age slots and starts only after every
-message record of the flow taken before the context write has been
-performed. Relocation goes on during the sweep (section 2.10).
+without events. The clear operations share the sweep slots with the age
+sweep, in turn (section 2.9), and start only after every message record of
+the flow taken before the context write has been performed. Relocation goes
+on during the sweep (section 2.10).
 
 2.9 Table slots
 ---------------
 
 A slot is a cycle in which no table operation started in the cycle before.
-Each slot goes to the first ready request in the order below.
+A message record is ready when it is at the queue head and the event FIFO
+has room. A sweep operation is due after 14 slots without one, or after 6
+while a flow clear sweeps. Relocation is under pressure while the stash
+holds four or more entries that may move (section 2.10) and the operation
+granted last was not a relocation. Each slot goes to the first ready
+request in the order given below for its case.
 
 .. table:: Slot priority
 
-   =====  ======================================================================
-   Order  Request
-   =====  ======================================================================
-   1      sweep operation after 15 slots without one, or after 7 during a flow
-          clear
-   2      relocation of an armed stash entry, or of any stash entry in every
-          other slot while four or more entries are held
-   3      message record at the queue head, while the event FIFO has room
-   4      sweep operation and idle relocation, in turn when both are ready
-   =====  ======================================================================
+   ==================================  =================================================================
+   Case                                Order of requests
+   ==================================  =================================================================
+   message record ready, operation     message record
+   granted last not a message
+   message record ready, operation     due sweep operation, relocation of an armed stash entry or
+   granted last a message              relocation under pressure, message record
+   no message record ready             due sweep operation, relocation of an armed stash entry or
+                                       relocation under pressure, then sweep operation and idle
+                                       relocation, in turn when both are ready
+   ==================================  =================================================================
 
-A check takes a slot like an insert or a lookup but enables no macro. The
-sweep runs without pause. An age operation waits for its own result before
-the next one starts, so sweep operations use at most every other slot, and
-under full message load the age sweep gets every 16th slot and a flow clear
-every 8th. The *now* of an operation is the time window sampled at the edge
-that captures its read address (E4). A record that finds the slot taken by a
-sweep or a relocation waits one cycle, and one more slot when an armed
-relocation or a due sweep operation takes the next one.
+A message record therefore loses a slot only when the operation granted last
+was a message and a sweep operation or a relocation is due, so a record alone
+in the block never waits for a whole slot (section 4). A check takes a slot
+like an insert or a lookup but enables no macro. The *now* of an operation is
+the time window sampled at the edge that captures its read address.
+
+The sweep runs without pause. An age operation waits for its own result
+before the next one starts. While a flow clear sweeps, sweep operations
+alternate between clear and age, and a clear operation takes the turn of an
+age operation that still waits for its result. A due sweep operation can
+yield one slot to a message, which gives the bounds of section 2.7.
+Relocation under pressure takes every other slot.
 
 The message queue holds four records and takes every valid lane of a cycle
 in which ``msg_ready`` is high. ``msg_ready`` is registered and is high while
@@ -404,7 +423,7 @@ takes the place of the next table operation, the ring has a single write
 port, and a matcher record that meets an error goes first. The FIFO writes
 the time window into ``event_time`` of every error record as it is taken,
 and clears its spare bits. ``ev_tvalid`` rises only after both reset walks
-are done.
+are done, and falls at the first edge of a core reset (section 5).
 
 2.13 Flow clear sweep
 ---------------------
@@ -414,10 +433,15 @@ the message queue or held on the lanes. Then 256 clear operations take the
 sweep slots, one for each word in ascending order. Each deletes every slot of
 the flow in its word and every stash entry of the flow, without events.
 ``clear_done`` is a one-cycle pulse in the cycle after the write-back of word
-255, and a further clear starts only after ``clear_req`` has been low. The age
-sweep resumes at its own word afterwards. Under full message load the clear
-operations take every 8th slot (section 2.9), so the sweep takes about 4,100
-cycles (4,104 in the ``workload`` run, seed 1).
+255, and a further clear starts only after ``clear_req`` has been low. Age
+operations take every other sweep slot during the clear, at their own word,
+so an entry of the flow that times out before its word is cleared is
+retired with TIMEOUT.
+
+Under full message load a clear operation comes in every 14th slot, since
+the sweep is due after 6 slots and clear and age take turns, so the sweep
+takes about 7,200 cycles (7,165 in the ``workload`` run, seed 1), within the
+bound of the interface document, section 6.3.
 
 No entry of the cleared flow survives the sweep, because no entry of the flow
 is written into a slot while it runs. The flow's records were performed
@@ -706,7 +730,12 @@ when:
 
 Latency counts core edges from the edge that accepts the beat holding a
 header's last byte to the edge that presents its event on ``ev_*``. The limit
-is 9 cycles without contention. The stages are listed below.
+is 9 cycles without contention, which holds when, from the acceptance of the
+segment's first beat to the presentation of the event, no beat of another
+segment is accepted, ingress does not stall, no other record or error is in
+the block, the event FIFO is empty with ``ev_tready`` high, and no flow clear
+runs. Sweep and relocation operations are not contention. The stages are
+listed below.
 
 .. table:: Pipeline
 
@@ -725,9 +754,10 @@ is 9 cycles without contention. The stages are listed below.
    =====  ===========================================================
 
 The context word is registered at E2 before it enters the parse loop, which
-takes one of the two reserve stages. A record that arrives while a table slot
-is taken by a sweep or a relocation waits one cycle, so the worst case
-without contention is 9 cycles, exactly the limit.
+takes one of the two reserve stages. A record alone in the block takes the
+first open slot (section 2.9), so it waits at most one cycle, for a sweep or
+relocation operation started in the cycle before. The worst case without
+contention is therefore 9 cycles, exactly the limit.
 
 5. Clocks, resets and modes
 ===========================
@@ -739,7 +769,10 @@ synchronizes the other's reset state through a two-stage synchronizer.
 
 Both resets are synchronous and registered once at the port, so that the
 reset net leaves a flop. ``in_tready`` and ``apb_pready`` are gated by their
-raw reset ports, so no transfer completes at the first reset edge. The
+raw reset ports, so no transfer completes at the first reset edge.
+``ev_tvalid`` is cleared at the first edge with ``core_rst_n`` low, one edge
+ahead of the registered reset. An event presented before that edge can still
+transfer at it, but none transfers at a later edge of the reset. The
 minimum lengths are 48 ``core_clk`` cycles for ``core_rst_n``, covering the
 handshake's round trip of about 42 ns (two APB cycles of synchronizer, one
 core cycle and margin), and 4 ``apb_clk`` cycles for ``apb_rst_n``.
@@ -756,9 +789,9 @@ drives the tree buffer above its nearest register leaves, so that the SRAMs
 switch one tree level ahead of the registers. A buffer per SRAM is needed
 because an SRAM clock pin loads 25 fF, as much as fifty flops, and seven of
 them on one tree net delayed every register below that net. The early clock
-gives the table's write and chip enables (``we_in``, ``ce_in``) their setup
-margin. Hold repair leaves both nets alone, so their hold must be met by the
-paths as built. Clock wires are estimated on M5 during repair and routed on
+gives the table's write and chip enables (``we_in``, ``ce_in``) their hold
+margin, at the cost of setup margin. Hold repair leaves both nets alone, so
+their hold must be met by the paths as built. Clock wires are estimated on M5 during repair and routed on
 M4 to M7.
 
 The SRAMs have a typical-only timing view, which the constraints use at
@@ -1204,11 +1237,16 @@ The runs are listed below.
                     10,000 cycles and refuse no insert.
                     Prints beats_per_kcycle and table_ops_per_kcycle
    latency          Modbus, Modbus exception and DNP3 responses with the last
-                    header byte at each byte 0 to 15, without contention.
-                    Prints latency_cycles
+                    header byte at each byte 0 to 15, without contention,
+                    then 16 lone Modbus responses 60 to 140 cycles apart
+                    while four stash entries of one bucket pair keep
+                    relocation under pressure. Every response must keep the
+                    latency limit. Prints latency_cycles
    reset_core       core reset at 48 cycles in mid-traffic, three times, with
                     an APB access in the first cycle after it and a beat at
-                    the end of the walk
+                    the end of the walk. Last, a core reset with the event
+                    FIFO full behind a stalled sink that turns ready at the
+                    first reset edge, where at most one event may transfer
    reset_apb        APB reset at 4 cycles during accesses, with an access in
                     the first cycle after it
    reset_both       both resets together in mid-traffic
@@ -1223,7 +1261,8 @@ The runs are listed below.
                     keys of one bucket pair fill both buckets and the stash,
                     a 17th is refused, and the 16 are duplicated, answered
                     and timed out, with the stash marked during a stall.
-                    Then ten such keys are inserted during a flow clear and
+                    Then ten such keys, with a timeout longer than a clear,
+                    are inserted during a flow clear and
                     two slots of one sub-table are freed, so that both stash
                     entries must move there ahead of a flood of lookups.
                     Their timeouts must then follow word and macro order.
@@ -1247,7 +1286,9 @@ The runs are listed below.
                     the lanes or in the queue alone, with its segment held
                     in ingress, during a long segment, with a held segment
                     whose later beats carry another ``in_tid``, and beside a
-                    message queue kept full, within 10,000 cycles),
+                    message queue kept full, within 10,000 cycles, while 16
+                    expired keys spread over the table must time out, the
+                    first within 896 cycles),
                     duplicates, exceptions and random Modbus
                     traffic
    registers        register map, field widths, error responses, allow lists
@@ -1261,9 +1302,14 @@ per 1,000 cycles, and a latency of at most 9 cycles.
 All twelve runs pass with seed 1. The flow clear of ``workload`` counts
 every refusal from the clear command until the traffic has drained, whatever
 the occupancy. The bench load grows during the clear, so the check also
-bounds the clear time. With the clear sharing slots as the age sweep does
-(8,155 cycles), the occupancy passed 1,500 and inserts were refused at 1,653
-to 1,795 entries with seed 1.
+bounds the clear time. With seed 1 the clear takes 7,165 cycles and no
+insert is refused, but the margin is not known (design review, R23).
+
+Every core reset of every run checks that ``ev_tvalid`` is low after the
+first reset edge. The ``+test=capacity`` mode, which is not one of the
+sign-off runs, inserts random Modbus keys at the full rate until the first
+TABLE_FULL and prints the occupancy there. With seeds 1 to 8 it gave 1,602
+to 1,797 entries (mean 1,705) at commit a966e0d.
 
 7.1.1 Run length
 ^^^^^^^^^^^^^^^^
@@ -1300,7 +1346,12 @@ median of the five times of each build.
    all runs               221,708  220,375      35.8  35.7
    ===============  =============  =======  ========  ====
 
-The row of all runs gives the median of the five totals. With seed 1 the
+The row of all runs gives the median of the five totals. At commit a966e0d
+the runs take 240,255 cycles with seed 1, because the steps for the slot
+order, the age sweep beside a clear and the event output in reset add about
+2,300 cycles and a clear under full load takes about 7,200 cycles instead of
+4,100 (latency 5,756, reset_core 6,344, workload 25,990, fill 37,448,
+hazards 29,293 cycles). Their times were not measured in the way above. With seed 1 the
 figures stay at 997 beats and 467 table operations per 1,000 cycles and a
 latency of 9 cycles. The bench is within the budget of 40 s, but by about
 11% only, while one run of the same build varies by up to a third with the
