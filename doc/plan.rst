@@ -1323,40 +1323,37 @@ Verilator command of the sign-off bench check compiled with
 ``bench +test=NAME +seed=1 +period_ns=1.111``. The builds before and after a
 change are run in turn, run by run, five times, because the load of the
 shared machine changes within minutes. The table below gives each run at
-commits e4157e0 (before) and 766c9c6 of the bench, in cycles and as the
-median of the five times of each build.
+commits f7beffc (before) and a966e0d, in cycles and as the median of the five
+times of each build. Commit a966e0d changes the table's slot order and the
+age sweep beside a flow clear and adds the steps that check them, so a clear
+under full load takes about 7,200 cycles instead of 4,100. Both builds were
+timed while a detailed route ran on 12 of the machine's 15 cores.
 
 .. table:: Run length
 
    ===============  =============  =======  ========  ====
    Run              Cycles before  Cycles   s before  s
    ===============  =============  =======  ========  ====
-   workload                22,453   22,453      4.50  4.48
-   latency                  4,118    4,118      0.59  0.58
-   reset_core               5,855    5,855      1.33  1.30
-   reset_apb                5,243    5,243      1.21  1.21
-   reset_both               6,125    6,125      1.36  1.36
-   reset_handshake         70,248   68,915      9.16  9.05
-   stalls                   9,600    9,600      1.67  1.63
-   fill                    34,739   34,739      5.21  5.16
-   aging                   23,965   23,965      3.32  3.30
-   dnp3                    10,734   10,734      2.15  2.15
-   hazards                 22,399   22,399      3.70  3.76
-   registers               10,338   10,338      1.47  1.47
-   all runs               221,708  220,375      35.8  35.7
+   workload                22,453   25,990      4.52  5.04
+   latency                  4,118    5,756      0.63  0.83
+   reset_core               5,855    6,344      1.33  1.35
+   reset_apb                5,243    5,243      1.24  1.22
+   reset_both               6,125    6,125      1.40  1.39
+   reset_handshake         68,915   68,915      9.16  8.96
+   stalls                   9,600    9,600      1.58  1.58
+   fill                    34,739   37,448      5.20  5.64
+   aging                   23,965   23,965      3.39  3.32
+   dnp3                    10,734   10,734      2.18  2.16
+   hazards                 22,399   29,293      3.69  4.65
+   registers               10,338   10,842      1.54  1.56
+   all runs               224,484  240,255      36.2  37.9
    ===============  =============  =======  ========  ====
 
-The row of all runs gives the median of the five totals. At commit a966e0d
-the runs take 240,255 cycles with seed 1, because the steps for the slot
-order, the age sweep beside a clear and the event output in reset add about
-2,300 cycles and a clear under full load takes about 7,200 cycles instead of
-4,100 (latency 5,756, reset_core 6,344, workload 25,990, fill 37,448,
-hazards 29,293 cycles). Their times were not measured in the way above. With seed 1 the
-figures stay at 997 beats and 467 table operations per 1,000 cycles and a
-latency of 9 cycles. The bench is within the budget of 40 s, but by about
-11% only, while one run of the same build varies by up to a third with the
-load. Five runs of the bench of e4157e0 alone had taken 35.3 to 42.0 s
-(median 40.1 s) earlier.
+The row of all runs gives the median of the five totals, which ranged from
+37.5 to 39.4 s at a966e0d. With seed 1 the figures are 997 beats and 466
+table operations per 1,000 cycles and a latency of 9 cycles. The bench is
+within the budget of 40 s by about 5% only, while one run of the same build
+varies by up to a third with the load.
 
 The waits and the traffic were cut as follows, and every check was kept.
 
@@ -1383,8 +1380,8 @@ The waits and the traffic were cut as follows, and every check was kept.
   been seen. The checks that they lasted long enough remain.
 * ``workload`` measures ingress over 5,000 cycles after a warm-up of 1,000,
   and the table over 3,000 cycles, instead of 10,000, 2,000 and 8,000. With
-  seed 1 the ingress figure stays at 997 beats, and the table figure over
-  the shorter window is 467 operations instead of 468.
+  seed 1 the shorter windows leave the ingress figure as it was and lower
+  the table figure by one operation.
 * A checkpoint waits for 50 quiet cycles before it reads the counters, and
   a ``latency`` step for 20, where an event leaves within 9 cycles.
 * Traffic that only repeats what came before is shorter. Each ``stalls``
