@@ -10,17 +10,18 @@ TPE transaction pairing engine: integration
 ========
 
 ``tpe`` is one flat hard block on ASAP7 with seven metals (M1 to M7), ten
-SRAM macros and about 60,000 cells. The chip places eight copies, one for
+SRAM macros and about 61,000 cells. The chip places eight copies, one for
 each 100GbE port, each fed by the flow engine of its port on the south edge
 and programmed over APB on the west edge. Ports, registers and event records
 are given in the interface document, and the design in the plan.
 
-The figures below come from release 1.0 (run 2026-12-25 release 1.0), whose
-databases are byte for byte those of the run 2026-12-25 route with placement
-repair, and from its sign-off run, unless another run is named. That
-sign-off run ended SIGNOFF OPEN with 28 of 29 checks passing, so the block
-is not signed off. The rtl check fails in every full run of these databases
-and passes all its items when run alone on the same inputs.
+The figures below come from release 1.1 (run 2026-12-26 release 1.1),
+which the flow built from an empty build folder, and from its sign-off run,
+unless another run is named. That sign-off run ended
+no verdict: it was stopped unfinished after 19 of its checks had passed
+and none had failed, so the block is not signed off. Static drop and power
+were not measured on release 1.1 and are given for release 1.0 (section
+4).
 
 2. Outline and pins
 ===================
@@ -119,21 +120,22 @@ routed wire length of the detailed router.
    Layer    Use                                              Wire (um)
    =======  ===============================================  ============
    M1       standard cell rails                              0
-   M2       standard cell rails, signal routing              113,402
-   M3       signal routing                                   187,162
-   M4       signal and clock routing, west pins, SRAM pins   146,222
-   M5       signal and clock routing, grid straps, south     49,170
+   M2       standard cell rails, signal routing              114,990
+   M3       signal routing                                   189,347
+   M4       signal and clock routing, west pins, SRAM pins   148,653
+   M5       signal and clock routing, grid straps, south     51,790
             and north pins
-   M6       signal and clock routing, grid straps            62,886
-   M7       signal and clock routing, grid straps, VDD and   3,022
+   M6       signal and clock routing, grid straps            61,939
+   M7       signal and clock routing, grid straps, VDD and   2,964
             VSS pins
    =======  ===============================================  ============
 
 The LEF abstract obstructs M1 to M7 from the west edge to the core's east
 edge (x = 231.336 um) over the whole height. The 2.16 um strip along the
-east edge holds no shape. The sign-off routing check found no net above M7,
-and a listing of the hand-off GDS's layers, made for this note, holds no
-shape on a layer above M7.
+east edge holds no shape. The sign-off routing check's finding on nets
+above M7 is a pass (6 of 6 items). A listing of the
+hand-off GDS's layers, made for this note, holds no shape on a layer above
+M7.
 
 3.2 Layers kept above M7
 ------------------------
@@ -168,7 +170,7 @@ from M7::
     [INFO DRT-0033] V9 shape region query size = 0.
     [INFO DRT-0033] Pad shape region query size = 0.
     Total wire length on LAYER Pad = 0 um.
-    Up-via summary (total 845905):
+    Up-via summary (total 858833):
          M7         0
 
 The platform was left so because it is an input of every stage. Dropping V9
@@ -219,7 +221,7 @@ The static drop of the block alone, with ideal supplies at the feed points
 and each SRAM taken at 3 mW, is given below. The limit is 3% of the 0.7 V
 supply on each rail.
 
-.. table:: Static drop and power, sign-off of run 2026-12-25 route with placement repair
+.. table:: Static drop and power, sign-off of run 2026-12-25 route with placement repair (release 1.0)
 
    ==========  ===========  =================================================
    Figure      Value        Worst place
@@ -240,17 +242,18 @@ must allow for the block's drop as well.
 ----------
 
 The block has two clocks, which are asynchronous to each other. They are
-given below, with the mean arrival at the port registers from the sign-off
-run.
+given below, with the mean arrival of each clock at its registers, to which
+the port budgets are referred (section 6). The arrivals are measured with
+the final extraction.
 
 .. table:: Clocks
 
    ========  ==========  ==========  =====================================  ======================
    Clock     func        shift       Drives                                 Mean arrival SS, FF
    ========  ==========  ==========  =====================================  ======================
-   core_clk  1.111 ns    10 ns       everything but the APB slave, through  349 ps, 229 ps
+   core_clk  1.111 ns    10 ns       everything but the APB slave, through  345 ps, 226 ps
                                      30 clock gates, and the ten SRAMs
-   apb_clk   10 ns       10 ns       APB slave and the APB side of the      73 ps, 47 ps
+   apb_clk   10 ns       10 ns       APB slave and the APB side of the      74 ps, 47 ps
                                      register handshake (83 flops)
    ========  ==========  ==========  =====================================  ======================
 
@@ -260,9 +263,13 @@ every crossing to 1,111 ps with the clock latencies ignored and drops hold
 between the clocks. The chip need not relate the clocks in phase or
 frequency, but its timing must treat them as asynchronous at the block.
 
-The skew of ``core_clk`` at the flops is 49 ps at SS and 46 ps at FF, which
-misses the block's FF limit of 40 ps (plan section 5.1). The SRAM clocks
-arrive one tree level early on purpose.
+The skew of ``core_clk`` at the flops is 76 ps at SS and 60 ps at FF, read
+with placement parasitics as the limits are defined, which misses both the
+SS limit of 60 ps and the FF limit of 40 ps (plan section 5.1). With the
+final extraction it is 66 ps at SS and 55 ps at FF. The SRAM clocks are
+tapped one tree level above the register leaves on purpose. With the final
+extraction they arrive at 235 to 270 ps at FF, within the spread of the
+flops (217 to 272 ps).
 
 5.2 Resets
 ----------
@@ -333,10 +340,11 @@ at 1. In func, ``scan_en`` also reaches the APB chain, and that crossing is
 bounded to 1,561 ps, its input budget and one core period.
 
 The reset gates put ``core_rst_n`` to ``in_tready`` into one core period
-with both the input and the output budget. That path had 22.5 ps of slack at
-SS, the worst of the output paths, so the chip must not spend more than its
-budgets there. ``apb_rst_n`` to ``apb_pready`` has the same form in the APB
-period.
+with both the input and the output budget. That path has
+21.3 ps of slack at SS in OpenSTA with the final extraction of release 1.1,
+the worst of the output paths, so
+the chip must not spend more than its budgets there. ``apb_rst_n`` to
+``apb_pready`` has the same form in the APB period.
 
 7. Scan
 =======
@@ -353,7 +361,7 @@ placement. The chains are given below, as traced by the scan shift check.
    15      apb_clk   83          scan_in[15], scan_out[15]
    ======  ========  ==========  ===================
 
-The 16 chains hold 10,339 flops. Shift runs at 100 MHz on both clocks with
+The 16 chains hold 10,341 flops. Shift runs at 100 MHz on both clocks with
 ``scan_en`` at 1 (section 6). ``scan_en`` also drives the test enable of
 all 30 clock gates (``ICGx1_ASAP7_75t_L`` behind ``tpe_clock_gate``), so
 every gate is open in shift. In functional mode ``scan_en`` must be 0. The
@@ -411,7 +419,7 @@ document, section 6.3).
 =================
 
 ``make handoff`` writes the views below from the final database of run
-2026-12-25 route with placement repair, after the routed ECO.
+2026-12-26 release 1.1, after the routed ECO.
 
 .. table:: Hand-off views
 
@@ -443,7 +451,7 @@ The views must not be read for more than they are:
 * The Liberty is an abstract of the block timed with the block's SDC, in
   func mode only. Its arcs include the block's clock tree, uncertainty and
   derates, and are taken against the clock ports, so hold constraints
-  of about 100 to 270 ps on the ``core_clk`` inputs at SS are expected.
+  of about 120 to 270 ps on the ``core_clk`` inputs at SS are expected.
   There is no shift mode view and no power.
 * The GDS holds the ten SRAM macros as empty cells, because the kit has no
   layout for them. The macro layouts must be supplied at the chip.
@@ -455,10 +463,10 @@ The views must not be read for more than they are:
   it applies to the block's netlist and not to its abstract, and it keeps
   the ``BUFx4_ASAP7_75t_L`` drivers and 10 fF loads. No shift mode SDC is
   handed off.
-* Hold inside the block reads +4.6 ps at FF in the sign-off run. A flat
-  analysis at the chip, with another extraction or another clock arrival at
-  the block's port, may read a few ps different and can fail where the
-  block passed.
+* Hold inside the block reads +5.2 ps at FF in the
+  sign-off run. A flat analysis at the chip, with another extraction or
+  another clock arrival at the block's port, may read a few ps different
+  and can fail where the block passed.
 
 10. Known limits
 ================
@@ -469,27 +477,27 @@ static drop takes each SRAM at an assumed 3 mW, and the power figure rests
 on the same assumption and on the typical views. Every figure that rests on
 either is an estimate. These are listed below.
 
-.. table:: Estimates, sign-off of run 2026-12-25 route with placement repair
+.. table:: Estimates, sign-off of run 2026-12-26 release 1.1
 
-   ==============================  ==================  ==============================
-   Figure                          Value               Rests on
-   ==============================  ==================  ==============================
-   setup slack, SS                 +0.09 ps            SRAM timing view, as the worst
-                                                       of all paths
-   hold slack, FF                  +4.6 ps             SRAM timing view, as the worst
-                                                       of all paths
-   every path into or out of an    --                  SRAM timing view, at SS and FF
+   ==============================  =================================  ==============================
+   Figure                          Value                              Rests on
+   ==============================  =================================  ==============================
+   setup slack, SS                 +2.1 ps                            SRAM timing view, as the worst
+                                                                      of all paths
+   hold slack, FF                  +5.2 ps                            SRAM timing view, as the worst
+                                                                      of all paths
+   every path into or out of an    --                                 SRAM timing view, at SS and FF
    SRAM, at either corner
-   SRAM arcs in the Liberty views  --                  SRAM timing view
-   static drop                     2.22% VSS,          3 mW per SRAM
-                                   1.72% VDD
-   power                           78.6 mW             3 mW per SRAM, SRAM views
-   ==============================  ==================  ==============================
+   SRAM arcs in the Liberty views  --                                 SRAM timing view
+   static drop, VSS                2.22% (release 1.0)                3 mW per SRAM
+   static drop, VDD                1.72% (release 1.0)                3 mW per SRAM
+   power                           78.6 mW (release 1.0)              3 mW per SRAM, SRAM views
+   ==============================  =================================  ==============================
 
 Other limits known at this route:
 
 * The block is not signed off (section 1).
-* The ``core_clk`` skew at FF misses its limit (section 5.1).
+* The ``core_clk`` skew misses its limits at SS and FF (section 5.1).
 * The derived platform keeps V9 and Pad (section 3.2).
 * The SRAM macros are empty in the GDS (section 9).
 * The hand-off views were not read back at a chip top, and no scan

@@ -41,9 +41,9 @@ units are listed below.
 1.1 Size
 --------
 
-The planned size is that of the synthesized netlist of the run "2026-12-25
-route with placement repair", with ``LANES`` at its minimum of 1: 60,303
-standard cells, of which 10,339 are flops. The ten SRAM macros are not
+The planned size is that of the synthesized netlist of release 1.1 (run
+2026-12-26 release 1.1), with ``LANES`` at its minimum of 1: 60,811
+standard cells, of which 10,341 are flops. The ten SRAM macros are not
 counted. This replaces the estimate of about 49,000 cells that was made
 before the first synthesis. The table below gives the cells of each unit.
 The time base register (``time_window``) and the top level are listed
@@ -55,18 +55,18 @@ apart.
    Unit                 Cells     Flops    Share
    ================  ========  ========  =======
    ingress                950       331     1.6%
-   ctx_mem              3,023       717     5.0%
-   parser              36,332     5,931    60.2%
-   extract_lane           729         0     1.2%
-   msg_queue            1,079       200     1.8%
-   cuckoo_table         9,031       888    15.0%
+   ctx_mem              3,058       717     5.0%
+   parser              36,642     5,931    60.3%
+   extract_lane           721         0     1.2%
+   msg_queue            1,105       200     1.8%
+   cuckoo_table         9,157       889    15.1%
    matcher              1,205       123     2.0%
-   aging_scan             485        70     0.8%
-   event_out            2,437       998     4.0%
-   apb_regs             4,741     1,029     7.9%
+   aging_scan             528        71     0.9%
+   event_out            2,425       998     4.0%
+   apb_regs             4,729     1,029     7.8%
    time_window            290        52     0.5%
    top level                1         0     0.0%
-   **total**           60,303    10,339   100.0%
+   **total**           60,811    10,341   100.0%
    ================  ========  ========  =======
 
 ``cuckoo_table``, ``matcher`` and ``event_out`` are synthesized as modules of
@@ -852,41 +852,50 @@ against 320 ps (run 2026-12-24 route of the parse loop change).
 
 The tree builder balances each gated branch on its own, and the branches
 against each other with whole delay buffers of 20 to 30 ps at SS. Measured
-with the clock wires, the tree of the run "2026-12-25 route with placement
-repair" spreads 49 ps at SS (388 to 438 ps), within its limit, and 46 ps at
-FF (247 to 293 ps), over its limit of 40 ps. The FF limit assumed that the
-spread scales with the buffer delays, but about half of it is wire delay,
-which does not. The table below gives the arrivals by branch at SS.
+with the clock wires, the tree of release 1.1 (run 2026-12-26 release 1.1)
+spreads 76 ps at SS (368 to 444 ps) and 60 ps at FF (235 to 295 ps), over
+both limits. The FF limit assumed that the spread scales with the buffer
+delays, but about half of it is wire delay, which does not. The table below
+gives the arrivals by branch at SS.
 
-.. table:: Arrival by branch, route with placement repair, SS
+.. table:: Arrival by branch, release 1.1, SS
 
    ===========================================  =====  =============  =========
    Branch                                       Flops  Range (ps)     Mean (ps)
    ===========================================  =====  =============  =========
-   parser stage 1 gate                          1,706  388.2 - 417.3  401.0
-   parser stage 2 gate                          3,487  390.6 - 411.0  401.3
-   parser record and hold gates (r2, r3, hold)    393  390.5 - 420.4  398.2
-   matcher record gate                            121  388.5 - 404.4  395.1
-   context entry gates                            548  392.4 - 425.9  411.1
-   ingress head and tail gates                    314  401.5 - 434.0  413.2
-   event ring gates                               968  399.5 - 409.3  403.5
-   function-code allow gates                      256  404.7 - 408.1  406.3
-   timeout register gates                          38  402.3 - 403.6  403.0
-   ungated registers                            2,425  398.5 - 437.5  412.8
+   parser stage 1 gate                          1,706  368.1 - 398.9  382.3
+   parser stage 2 gate                          3,487  391.9 - 412.1  403.2
+   parser record and hold gates (r2, r3, hold)    393  389.0 - 440.0  400.5
+   matcher record gate                            121  407.6 - 421.6  413.6
+   context entry gates                            548  382.1 - 424.3  406.3
+   ingress head and tail gates                    314  391.8 - 414.1  406.0
+   event ring gates                               968  397.6 - 406.8  401.7
+   function-code allow gates                      256  404.9 - 408.0  406.4
+   timeout register gates                          38  424.5 - 425.9  425.1
+   ungated registers                            2,427  394.4 - 443.8  404.8
    ===========================================  =====  =============  =========
 
-The early end at both corners is the first leaves of the parser stage 1 and
-matcher record branches. The late end is four leaves of ungated registers
-near the west edge (the core side of the APB handshake and some parser
-stage 2 continuation registers), which hang 73 to 112 um from the one tree
-buffer above them, and the leaves of the ingress tail branch, which the leaf
-rule splits by count into five copies for 13 flops within 7 x 4 um, each
-about 70 um from its upper buffer.
+In release 1.1 the early end is the parser stage 1 branch, whose mean lies
+about 20 ps before that of the other large branches, and the late end is
+the ungated registers and the parser r3 gate (55 flops, 427.6 to 440.0 ps).
+The earliest leaves are parser stage 1 leaves under
+``clkbuf_3_1_0_u_parser.s1_clk`` (368 ps), and the latest are three leaves
+of ungated registers along the west edge (x 10 to 22 um) under
+``clkbuf_4_0_0_core_clk_regs`` (441 to 444 ps). In the release 1.0 tree (run
+2026-12-25 route with placement repair) the early end at both corners was
+the first leaves of the parser stage 1 and matcher record branches. Its
+late end was four leaves of ungated registers near the west edge (the core
+side of the APB handshake and some parser stage 2 continuation registers),
+which hung 73 to 112 um from the one tree buffer above them, and the leaves
+of the ingress tail branch, which the leaf rule split by count into five
+copies for 13 flops within 7 x 4 um, each about 70 um from its upper buffer.
 
 The limits are read with placement parasitics, the tree's own estimate.
 The same check with the final extraction in their place gives other
 figures; the own checks read both since the run record "Clock tree
-clusters" (rows ``clock_routed_ss`` and ``clock_routed_ff``). They are
+clusters" (rows ``clock_routed_ss`` and ``clock_routed_ff``). With the
+final extraction the release 1.1 tree reads 66 ps at SS (339 to 405 ps) and
+55 ps at FF (217 to 272 ps), also over both limits. The figures are
 listed below for the release 1.0 tree and for the first three attempts on
 the FF skew, all tried on the release 1.0 placement and routed; a fourth
 was stopped at global route.
@@ -951,9 +960,10 @@ fourth attempt) did not carry to global route. A tree that meets the FF
 limit also reaches the clock gates earlier, which the ``scan_en`` path into
 their test enables pays for. Smaller buffers on the earliest
 leaves made them earlier, not later, because a smaller buffer has less
-intrinsic delay at a light load. The early end cannot be raised cheaply:
-119 leaf nets (1,857 flops) lie within 8 ps of the earliest flop at FF,
-against 9 leaf nets (53 flops) within 6 ps of the latest.
+intrinsic delay at a light load. In the release 1.0 tree the early end
+could not be raised cheaply: 119 leaf nets (1,857 flops) lay within 8 ps
+of the earliest flop at FF, against 9 leaf nets (53 flops) within 6 ps of
+the latest.
 
 Until that run, the clock tree check estimated the parasitics before it
 propagated the clocks, and the estimate gives the clock nets of an ideal
@@ -999,34 +1009,34 @@ Hold is repaired after the tree and again at global route, and the buffers
 it adds are counted on the final database by ``scripts/hold_buffers.tcl``.
 The repair's own message counts only its last pass, so the databases are
 read instead. The table gives the count by path class for the route of
-release 1.0 (run 2026-12-25 sign-off from a clean checkout), at FF with the
-final extraction.
+release 1.1 (run 2026-12-26 release 1.1), at FF with the final extraction.
 
-.. table:: Hold buffers by path class, release 1.0
+.. table:: Hold buffers by path class, release 1.1
 
    =============================  =======  ======  ====  =====
    Class                          Mode     Tree    GRT   Total
    =============================  =======  ======  ====  =====
-   scan shift (into an SI pin)    shift    5,473   533   6,006
+   scan shift (into an SI pin)    shift    5,840   612   6,452
    SRAM outputs                   func     0       0     0
-   functional                     func     1,551   76    1,627
-   total                                   7,024   609   7,633
+   functional                     func     2,108   64    2,172
+   total                                   7,948   676   8,624
    =============================  =======  ======  ====  =====
 
-The 7,633 buffers are 10.8% of the 70,476 logic cells. Scan shift takes
-79% of them, because the chains are stitched by location alone
-(``flow/scan_stitch.tcl``), so 57% of the links change leaf, and a link
+The 8,624 buffers are 12.0% of the 71,884 logic cells. Scan shift takes
+75% of them, because the chains are stitched by location alone
+(``flow/scan_stitch.tcl``), so 59% of the links change leaf, and a link
 between two branches sees the 5% derate on the unshared part of both clock
-paths as well as the skew. The 3,112 links between branches carry 4,862
-buffers, the 2,761 between leaves of one branch 1,086, and the 4,450 within
-one leaf 4. Ordering each strip by branch and leaf ahead of location would
-leave about one crossing a leaf, so most of the scan buffers would go, at
-the price of longer chain wires. That estimate was not measured, and the
-chain order is unchanged. The functional class is mostly the ingress and
-time-base inputs (891), whose minimum input delay of 0 ps lies at the mean
-clock arrival, and the parser's flop-to-flop paths (411). No SRAM output
-path needs a buffer, because the SRAM's clock-to-output of 218 ps exceeds
-the early tap.
+paths as well as the skew. The 3,349 links between branches carry 5,285
+buffers, the 2,742 between leaves of one branch 1,121, the 4,234 within
+one leaf 2, and the 16 from the scan inputs 44. Ordering each strip by
+branch and leaf ahead of location would leave about one crossing a leaf,
+so most of the scan buffers would go, at the price of longer chain wires.
+That estimate was not measured, and the chain order is unchanged. The
+functional class is mostly the parser's flop-to-flop paths (1,005) and the
+ingress and time-base inputs (804), whose minimum input delay of 0 ps lies
+at the mean clock arrival. Another 256 sit on the paths from the context
+and ingress flops into the SRAM inputs. No SRAM output path needs a buffer,
+because the SRAM's clock-to-output of 218 ps exceeds the early tap.
 
 Setup, hold and slew get one scripted ECO on the routed database before the
 finishing steps. It changes only the threshold-voltage flavour of cells. The
@@ -1089,7 +1099,8 @@ parse loop change (run 2026-12-24 route of the parse loop change), and has
 been fixed since then: the floorplan takes the core as 4,244 sites of
 0.054 um by 531 rows of 0.270 um, and stops if the start utilization of a
 later netlist leaves 50 to 56%. The die area of 34,485 um2 is a goal of the
-locked limits.
+locked limits. The table below gives the outline with the cell area and the
+start utilization of release 1.1 (run 2026-12-26 release 1.1).
 
 .. table:: Outline
 
@@ -1098,9 +1109,9 @@ locked limits.
    ==========================  ====================
    core                        229.176 x 143.370 um
    die                         233.496 x 147.690 um
-   standard cells at scan      8,969 um2
+   standard cells at scan      9,041 um2
    macros                      8,427 um2
-   start utilization           52.9%
+   start utilization           53.2%
    placement density           0.60
    ==========================  ====================
 
@@ -1194,8 +1205,8 @@ with M9. The detailed router looks up the default via of the cut layer above
 each fixed M7 shape during track assignment, and crashed on the missing one
 (run 2026-12-23 trial route), with or without routing layer bounds. The
 route stage therefore adds a default via from M7 through V9 to Pad before
-detailed routing. It is never placed. The route log of run 2026-12-25 route
-with placement repair shows no shape on V9 or Pad and no via up from M7, and
+detailed routing. It is never placed. The route log of run 2026-12-26
+release 1.1 shows no shape on V9 or Pad and no via up from M7, and
 the hand-off GDS holds no shape above M7. Dropping V9 and Pad changes an
 input of every stage and reruns the flow from synthesis, which moves every
 result, so the platform was left as it is for two layers that carry

@@ -118,6 +118,15 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                withdrawn                        route                             ps
    2026-12-26  cluster tree (44decca),          final,       -5.1      -0.020     -1.6    0         0      routed skew
                withdrawn                        sign-off                          ps                       46 / 39 ps
+   2026-12-26  release 1.1, mended RTL          placement    +0.19     0.000      --      --        --     17,755 um2
+               (a966e0d), 8 thr.                repair                                                     placed, 54%
+   2026-12-26  release 1.1                      clock tree   -0.34     --         -18.6   --        --     --
+                                                                                  ps
+   2026-12-26  release 1.1                      global       -49.0     -6.47      --      0         --     --
+                                                route
+   2026-12-26  release 1.1, sign-off stopped    final,       +2.1      0          +5.2    0         0      18,908 um2
+               unfinished (19 checks passed)    sign-off                          ps                       with macros,
+                                                                                                           57.5%
    2026-12-26  cluster tree with dummy loads,   global       -83.0     -7.00      +9.7    0         --     --
                withdrawn                        route                             ps
    2026-12-26  cluster tree with dummy loads,   final,       -22.3     --         +5.1    0         0      routed skew
@@ -142,6 +151,7 @@ second step", "Route of the parse loop change", "Route with the second leaf
 rule", "Parse loop, third step", "Route with full repair after the
 tree", "Route with placement repair", "Release 1.0: sign-off from a clean
 checkout" (with its rerun on signoff 1.6d), "Tree rework", "Clock tree
-clusters" and "RTL check beside other checks". The figures
+clusters", "RTL check beside other checks" and "Release 1.1: table slots,
+age sweep beside a clear, ev_tvalid in reset". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -12,69 +12,69 @@ Chip integration places eight copies; the integration notes
 (`doc/integration.rst`) give the outline, pins, supply, clocks, scan,
 programming and hand-off views.
 
-![Final layout of release 1.0 (the same database as the route with placement repair): parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-25-placement-repair-final.png)
+![Final layout of release 1.1: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-26-release-1.1-final.png)
 
-Release 1.0, built by one `make signoff` from a clean checkout into an
-empty build folder, ended **SIGNOFF OPEN**, so the design is **not signed
-off**. 28 of its 29 checks passed, setup (+0.087 ps at SS), hold (+4.6 ps at
-FF), DRC, LVS, IR drop and the goals among them. The rtl check failed in
-the full run, and passed all 7 items whenever it ran alone or beside the
-bench, power, equiv or the structural checks (run record "Release 1.0:
-sign-off from a clean checkout"). A second clean run of the release on
-another machine, with version 1.6d of the sign-off command, gave the same
-databases and the same verdict; the check alone passed there too, and the
-two runs differ only in how the check paired the registers (section 9 of
-that record). The smallest failing set found is five checks: `--only
-rtl,gatesim,mutants,coverage,bench` fails it, and the same set without
-bench passes it, on the same checkout and databases (run record "RTL check
-beside other checks"). It stands on a 'tool:' row in `signoff/pending`.
-Of the project's own checks all pass but the clock skew at FF read with
-the tree's placement parasitics, as the plan defines the limit (46 ps
-against 40 ps). With the final extraction the same tree reads 40 ps at FF
-and 54 ps at SS, within both limits (rows `clock_routed_ff` and
-`clock_routed_ss`). Three attempts on the skew met the FF limit on the
-estimate and were withdrawn: a tree rework made the routed tree worse (run
-record "Tree rework"), and a cluster tree, with and without dummy loads on
-its split buffers, met both limits once routed (37 ps at FF at best) but
-left the parse loop 5.1 to 5.8 ps short of setup after the routed ECO (run
-record "Clock tree clusters"). A fourth, the cluster tree on a placement
-repaired to a 15 ps setup margin, lost that margin in the tree and was
-stopped at global route, 33 ps behind the release (same record, section
-9).
+Release 1.1 is the current layout. It mends three RTL defects of release
+1.0 (the table's slot order beside stash relocations, the age sweep during
+flow clears, and `ev_tvalid` at the second edge of a core reset) and was
+laid out anew with the flow files of release 1.0. The design is **not
+signed off**: the sign-off run of release 1.1 was stopped unfinished when
+this work landed. By then 19 of its checks had passed and none had failed
+(setup and hold at every corner and mode, LVS, equivalence, routing, clocks
+and the constraint checks among them), while gatesim, drc, ir, power and
+rtl were still running or waiting; bench, coverage and mutants passed in a
+separate run on the same sources.
+Of the project's own checks, the four clock skew checks fail: the new tree
+spreads 76 ps at SS and 60 ps at FF with placement parasitics (limits 60
+and 40 ps), and 66 and 55 ps with the final extraction, where release 1.0
+had 49 and 46 ps (40 ps at FF routed). The table refuses its first insert
+with random keys at 1,602 to 1,797 entries, not at the 2,048 it is sized
+for. Each stands in `signoff/pending` with its cause.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the route that `make signoff` built from a clean checkout of
-commit 7b4cc90 into an empty build folder, with nothing set on the command
-line (run record "Release 1.0: sign-off from a clean checkout"). Its
-databases are byte for byte those of the route with placement repair.
-Commits after 7b4cc90 add documents and checks and leave the flow files
-that build the databases as they were; `make handoff` now also loads the
-views back.
+Release 1.1 is the route that `make final` built into an empty build
+folder from the RTL and flow files of commit a966e0d, with nothing set on
+the command line, followed by `make signoff SIGNOFF_ARGS=--record` (run
+record "Release 1.1: table slots, age sweep beside a clear, ev_tvalid in
+reset"). The flow started on the same file contents just before they were
+committed, and ran while other jobs shared the machine. Unlike release 1.0
+it was not repeated from a clean checkout. Commits after a966e0d change
+documents, records and `signoff/pending` only.
 
-Closed in release 1.0:
+Closed in release 1.1:
 
-- The outline is fixed figures (core 229.176 x 143.370 um, die
-  233.496 x 147.690 um, 34,485 um2) and meets the locked die-area goal.
-- Every stage's thread count is pinned, and one `make signoff` from a clean
-  checkout gives the recorded route exactly (equal SHA-256 sums of every
-  database from synthesis to the final one).
-- 28 sign-off checks pass, timing at both corners and both modes among them.
-- The release views load in the tools that consume them
-  (`scripts/check_handoff.sh`, part of `make handoff` since the release).
-- CI starts from an empty build folder and passes in 69 minutes.
-- The planned size is given by unit (plan section 1.1), and hold buffers are
-  counted by path class on the final database (plan section 5.2).
+- A record alone in the block keeps the 9-cycle latency while relocations
+  run, a flow clear no longer stops the age sweep, and no event transfers
+  after the first edge of a core reset (plan sections 2.9, 2.13 and 5).
+  Each has a bench step that fails on release 1.0 (run record, section 2).
+- Table throughput stays at 466 operations per 1,000 cycles, a flow clear
+  under full load takes 7,165 cycles (limit 10,000), and no insert is
+  refused below 1,500 entries.
+- Setup closes at SS with +2.1 ps after the routed ECO, and hold at FF
+  with +5.2 ps (sign-off slack check).
 
-Open in release 1.0:
+Open in release 1.1:
 
-- The rtl check fails in the full sign-off run and passes alone ('tool:'
-  row), with signoff 1.6 and 1.6d alike; the smallest failing set found is
-  rtl with gatesim, mutants, coverage and bench.
-- Clock skew at FF is 46 ps against the plan's 40 ps on the release route
-  with placement parasitics (40 ps with the final extraction).
-- Setup closes with +0.087 ps only, and only after the routed ECO.
-- 7,633 hold buffers, 79% of them on scan links that cross clock leaves.
+- Clock skew at SS and FF, placement parasitics and final extraction
+  alike (above).
+- Table capacity: first refusal at 1,602 to 1,797 entries with random keys
+  against the 2,048 the statement of work sizes the table for (interface
+  section 5.3).
+- The sign-off run is unfinished: gatesim, drc, ir, power, rtl, antenna,
+  goals and record have no verdict on release 1.1. The rtl check failed in
+  every full run of release 1.0 ('tool:' row in `signoff/pending`).
+- 8,624 hold buffers, 75% of them on scan links that cross clock leaves
+  (plan section 5.2).
+
+The patches under `runs/patches/` are changes of withdrawn attempts, kept
+outside the build and CI. The three clock tree patches
+(`2026-12-26-clock-tree-clusters`, `-clock-tree-dummies` and
+`-placement-margin`) apply to the flow files of commit 7b4cc90, which
+release 1.1 still uses; the parse loop patches apply to the commits named in
+their run records (04ccfbd, 61df661 and e742e25). Release 1.0, built from a
+clean checkout of commit 7b4cc90, is described in its run record "Release
+1.0: sign-off from a clean checkout".
 
 The hand-off views are written by `make handoff` to `build/tpe/handoff/`
 and loaded back by `scripts/check_handoff.sh` (LEF against the seven-metal
@@ -93,32 +93,34 @@ at SS and FF):
 
 ## Targets and results
 
-The table gives each target of the specification against the release 1.0
-run (commit 7b4cc90), whose sign-off made the figures marked sign-off.
-Slack, hold and IR drop are estimates, because the SRAMs are timed with a
-typical-only view at every corner and taken at an assumed 3 mW each.
+The table gives each target of the specification against release 1.1
+(RTL and flow files of commit a966e0d), whose sign-off made the figures
+marked sign-off. Slack, hold and IR drop are estimates, because the SRAMs
+are timed with a typical-only view at every corner and taken at an assumed
+3 mW each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +0.087 ps (estimate; sign-off, every mode and corner); -58.7 ps routed before the ECO | sign-off, release 1.0 |
-| Placed slack goal | WNS no worse than -55 ps | -0.2 ps (estimate) on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -142.8 ps before that repair | release 1.0 |
-| Hold at every corner | >= 0 | +4.6 ps at FF (estimate), both modes | sign-off, release 1.0 |
-| Clock pin slew | <= 60 ps | 28.9 ps at TT (sign-off, 16 of 16 clock items); worst leaf 29.5 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, release 1.0 |
-| Ingress throughput | >= 950 beats per 1,000 cycles | 997 | sign-off bench `workload`, release 1.0 |
-| Table throughput | >= 450 operations per 1,000 cycles | 467 | sign-off bench `workload`, release 1.0 |
-| Header to event latency | <= 9 cycles | 9 | sign-off bench `latency`, release 1.0 |
-| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 35.7 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, release 1.0; plan section 7.1.1 |
-| Coverage | 90% lines and branches | 99.92% of lines, 99.25% of branches | sign-off, release 1.0 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control, survivor 14 as before (plan section 7.1) | sign-off, release 1.0 |
-| Size | about 49,000 instances (the specification's estimate) | 60,303 synthesized (sign-off count), 23% over the estimate; the plan now gives the size by unit (plan section 1.1), with the parser at 36,332 | sign-off, release 1.0 |
-| Start utilization | 53% | 52.9% (placed 54%, 57.1% routed) | release 1.0 |
-| Outline | 1.6:1, long edge south; die area goal 34,480 to 34,490 um2 | core 229.176 x 143.370 um, die 233.496 x 147.690 um, 34,485 um2 (goal passes) | sign-off, release 1.0 |
-| SLVT share | <= 28% of instances | 14.6% (own check) | release 1.0 |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | 2.22% on VSS, 1.72% on VDD (estimate) | sign-off, release 1.0 |
-| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.0 |
-| Router DRC | 0 | 0 after eight passes; sign-off drc passes | sign-off, release 1.0 |
-| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 49 ps at SS; 46 ps at FF: **missed** (own check, placement parasitics); 54 and 40 ps with the final extraction (own checks, pass) | release 1.0 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 of 29 checks pass; rtl open on a 'tool:' row | sign-off, release 1.0 |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +2.1 ps (estimate; sign-off slack check, every mode and corner); -49.3 ps routed before the ECO | sign-off, release 1.1 |
+| Placed slack goal | WNS no worse than -55 ps | +0.19 ps (estimate) on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -190.8 ps before that repair | release 1.1 |
+| Hold at every corner | >= 0 | +5.2 ps at FF (estimate), both modes | sign-off, release 1.1 |
+| Clock pin slew | <= 60 ps | sign-off clocks check passes 16 of 16 items; worst leaf 28.7 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, release 1.1 |
+| Ingress throughput | >= 950 beats per 1,000 cycles | 997 | sign-off bench `workload`, release 1.1 |
+| Table throughput | >= 450 operations per 1,000 cycles | 466 | sign-off bench `workload`, release 1.1 |
+| Header to event latency | <= 9 cycles | 9, also for 16 lone responses beside four stash entries | sign-off bench `latency`, release 1.1 |
+| Table capacity | 2,048 requests (8 x 256x64) | first TABLE_FULL at 1,602 to 1,797 entries with random keys (mean 1,705, seeds 1 to 8): **missed**; none refused below 1,500 (`fill`) | bench capacity mode, commit a966e0d |
+| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 37.9 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, release 1.1; plan section 7.1.1 |
+| Coverage | 90% lines and branches | 99.92% of lines, 99.13% of branches | sign-off, release 1.1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control, survivor 14 as before (plan section 7.1) | sign-off, release 1.1 |
+| Size | about 49,000 instances (the specification's estimate) | 60,821 synthesized (synthesis report), 24% over the estimate and within the size check's 73,500 (sign-off size check passes); the plan gives the size by unit (plan section 1.1) | sign-off, release 1.1 |
+| Start utilization | 53% | 53.2% (placed 54%, 57.5% routed) | release 1.1 |
+| Outline | 1.6:1, long edge south; die area goal 34,480 to 34,490 um2 | core 229.176 x 143.370 um, die 233.496 x 147.690 um, 34,485 um2 (goal passes) | sign-off, release 1.1 |
+| SLVT share | <= 28% of instances | 13.7% (own check) | release 1.1 |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | not measured on release 1.1 (sign-off ir check unfinished); 2.22% on VSS and 1.72% on VDD on release 1.0 (estimate) | sign-off, release 1.0 |
+| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.1 |
+| Router DRC | 0 | 0 (detailed router); sign-off drc unfinished on release 1.1 | sign-off, release 1.1 |
+| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 76 ps at SS and 60 ps at FF with placement parasitics, 66 and 55 ps with the final extraction: **missed** at both corners (own checks) | release 1.1 |
+| Sign-off | SIGNOFF PASS | **not signed off**: sign-off run stopped unfinished, 19 checks passed, none failed; function checks passed separately | sign-off, release 1.1 |
 
 ## Use
 
@@ -188,39 +190,53 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The sign-off rtl check fails in every full run of these databases and
-  passes all 7 items when run alone (546 to 581 s at 4 jobs with signoff
-  1.6d). With 1.6 the full runs gave 7,145 of 10,626 registers different,
-  with 1.6d 7,386 of 10,159; in both, 348 of 878 macro inputs and
-  `u_parser.cur_defer` first. The smallest failing set found is `--only
+- The sign-off run of release 1.1 was stopped unfinished, after 19 checks
+  had passed, because its gate-level bench builds had not ended within
+  the time of the landing. It has to be run again (`make signoff`, which
+  finds every stage built and starts at the sign-off command).
+- The sign-off rtl check failed in every full run of release 1.0 and
+  passed all 7 items when run alone (546 to 581 s at 4 jobs with signoff
+  1.6d). The smallest failing set found is `--only
   rtl,gatesim,mutants,coverage,bench` (7 jobs, 4,205 s); without bench the
-  same set passes (4,148 s), and so does every pair tried, the check beside
-  a second run of gatesim, and the check beside gatesim with `patience =
-  1`. The verdict thus follows which checks share the run while the check
-  waits behind the Verilator checks, not the design, the load or the
-  time-outs (run record "RTL check beside other checks"). Its row in
-  `signoff/pending` is marked 'tool:'; the runs of the check on its own and
-  the sign-off equiv check stand in.
-- Clock skew at FF is 46 ps against the plan's 40 ps on the release route,
-  read with placement parasitics, and 40 ps with the final extraction.
-  Four attempts (plan section 5.1), all withdrawn: a tree rework (routed
-  tree worse), a cluster tree (skew within both limits on the estimate and
-  routed, but setup -5.1 ps after the routed ECO, because the far-leaf rule
-  made near leaves of a split buffer switch earlier) and the cluster tree
-  with dummy loads on those buffers (36 ps on the estimate and 37 ps routed
-  at FF, but setup -5.8 ps on the parse loop and -22.3 ps from `scan_en`
-  into a clock gate after the ECO). A fourth repaired the placement to a
-  15 ps setup margin under the cluster tree; the tree used the margin up
-  and global route stood at -93.2 ps against the release's -60.3 ps, so
-  it was stopped before detailed routing. The loop's +0.1 ps leaves no
-  room for a tree that moves its clock arrivals; the row stands in
-  `signoff/pending` with its cause.
-- The parse loop closes at SS with +0.087 ps after the routed ECO, so any
-  change in the parser's stage 3 must be routed and signed off again.
-- Hold repair adds 7,633 buffers (10.8% of the logic cells), 79% of them on
-  scan links that cross clock leaves, because the chains are stitched by
+  same set passes (4,148 s), and so does every pair tried. The verdict
+  follows which checks share the run while the check waits behind the
+  Verilator checks, not the design (run record "RTL check beside other
+  checks"). Its row in `signoff/pending` is marked 'tool:'; the runs of
+  the check on its own and the sign-off equiv check stand in.
+- Clock skew on the release 1.1 tree is 76 ps at SS and 60 ps at FF with
+  placement parasitics, against the plan's 60 and 40 ps, and 66 and 55 ps
+  with the final extraction. The late end is the ungated leaves at the west
+  edge under `clkbuf_4_0_0_core_clk_regs` (443 ps at SS), the early end the
+  parser's gated s1 leaves (368 ps); release 1.0 had the same two ends, 49
+  and 46 ps apart. Four attempts on the FF skew of release 1.0 (plan
+  section 5.1), all withdrawn: a tree rework (routed tree worse), a cluster
+  tree (within both limits on the estimate and routed, but setup -5.1 ps
+  after the routed ECO) and the cluster tree with dummy loads (36 ps on the
+  estimate and 37 ps routed at FF, but setup -5.8 ps on the parse loop and
+  -22.3 ps from `scan_en` into a clock gate after the ECO); a fourth
+  repaired the placement to a 15 ps setup margin under the cluster tree,
+  which the tree used up (-93.2 ps at global route against -60.3 ps). A
+  tree for the release 1.1 placement was not tried, because it needs a new
+  route and sign-off. The rows stand in `signoff/pending` with their cause.
+- The table's first refusal with random keys comes at 1,602 to 1,797
+  entries, 78 to 88% of the 2,048 it is sized for: an insert is refused
+  once both 4-slot buckets of its key and the 8-entry stash are full, and
+  relocation at one stash entry per table slot cannot keep up with inserts
+  at the full rate. The usable figure is given with TABLE_FULL (interface
+  section 5.3); the row `table_capacity` stands in `signoff/pending`.
+- Setup closes at SS with +2.1 ps after the routed ECO, from -49.3 ps
+  routed, so any change in the parser's stage 3 must be routed and signed
+  off again.
+- Hold repair adds 8,624 buffers (12.0% of the logic cells), 75% of them
+  on scan links that cross clock leaves, because the chains are stitched by
   location. Stitching by branch and leaf first would remove most of them
-  (plan section 5.2); the chain order is unchanged.
+  (plan section 5.2, design review R22); the chain order is unchanged. The
+  tree's hold repair stopped at -18.4 ps on scan links, and global route's
+  repair and the ECO closed the rest.
+- The flow clear check of `workload` counts every refusal during the clear
+  whatever the occupancy, and no assertion covers the stash hold and swap
+  cases of review finding R21 (design review R23). The bench step on the
+  age sweep beside a clear uses one clear, not clears written back to back.
 - The derived platform keeps V9 and Pad above M7, which the requirement
   does not allow; the router needs a declared via on V9
   (`flow/route_prepare.tcl`), which it never places (plan section 6.5).
@@ -228,8 +244,10 @@ The project needs the tools of the `chip` machine, used where they lie:
 - The placer scales its net weights from a worst slack of -4 ns that no
   timing report of the placed design shows; its source was not found, and
   the weight maximum of 20 works round it (plan section 5.2).
-- The bench is within its budget of 40 s by about 11% only (35.7 s at -O0),
+- The bench is within its budget of 40 s by about 5% only (37.9 s at -O0),
   while one run of the same build varies by up to a third with the load of
   the machine.
-- CI takes 69 minutes against the 20 aimed at, nearly all of it in the
-  sign-off command's Verilator builds.
+- CI takes about an hour against the 20 minutes aimed at, nearly all of it
+  in the sign-off command's Verilator builds; it was not rerun locally on
+  the release 1.1 commits, whose function checks, placement and placed
+  checks ran outside it (run record "Release 1.1", section 2).
