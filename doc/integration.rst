@@ -18,10 +18,10 @@ are given in the interface document, and the design in the plan.
 The figures below come from release 1.1 (run 2026-12-26 release 1.1),
 which the flow built from an empty build folder, and from its sign-off run,
 unless another run is named. That sign-off run ended
-no verdict: it was stopped unfinished after 19 of its checks had passed
-and none had failed, so the block is not signed off. Static drop and power
-were not measured on release 1.1 and are given for release 1.0 (section
-4).
+SIGNOFF OPEN with 27 checks passing and the rtl check open, so the block
+is not signed off. The rtl check fails in every full run of the sign-off
+command and passed all its items when run alone on the databases of
+release 1.0.
 
 2. Outline and pins
 ===================
@@ -221,14 +221,14 @@ The static drop of the block alone, with ideal supplies at the feed points
 and each SRAM taken at 3 mW, is given below. The limit is 3% of the 0.7 V
 supply on each rail.
 
-.. table:: Static drop and power, sign-off of run 2026-12-25 route with placement repair (release 1.0)
+.. table:: Static drop and power, sign-off of run 2026-12-26 release 1.1
 
    ==========  ===========  =================================================
    Figure      Value        Worst place
    ==========  ===========  =================================================
-   drop VSS    2.22%        15.5 mV, clock buffer of table macro 2
+   drop VSS    2.26%        15.8 mV, clock buffer of table macro 2
    drop VDD    1.72%        12.1 mV, table macro 1
-   power       78.6 mW      TT, workload run, 55.7 mW of it in the macros
+   power       78.1 mW      TT, workload run, 55.7 mW of it in the macros
    ==========  ===========  =================================================
 
 These figures are estimates (section 10). The chip's grid, bumps and package
@@ -489,9 +489,9 @@ either is an estimate. These are listed below.
    every path into or out of an    --                                 SRAM timing view, at SS and FF
    SRAM, at either corner
    SRAM arcs in the Liberty views  --                                 SRAM timing view
-   static drop, VSS                2.22% (release 1.0)                3 mW per SRAM
-   static drop, VDD                1.72% (release 1.0)                3 mW per SRAM
-   power                           78.6 mW (release 1.0)              3 mW per SRAM, SRAM views
+   static drop, VSS                2.26%                              3 mW per SRAM
+   static drop, VDD                1.72%                              3 mW per SRAM
+   power                           78.1 mW                            3 mW per SRAM, SRAM views
    ==============================  =================================  ==============================
 
 Other limits known at this route:

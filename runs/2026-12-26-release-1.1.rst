@@ -141,11 +141,11 @@ instances after it).
 ----------
 
 ``make signoff SIGNOFF_ARGS=--record`` wrote and loaded the hand-off views
-and started the sign-off command at 8 jobs with ``patience = 3``. The run
-was stopped unfinished after about 2 hours 25 minutes, when this work
-landed: its gate-level bench builds (two compiles of the bench at about 45
-minutes each) had not ended. It has no verdict, and ``runs/signoff.csv``
-was not rewritten. The checks that had ended all passed::
+and ran the sign-off command at 8 jobs with ``patience = 3``, which wrote
+``runs/signoff.csv``. It ended **SIGNOFF OPEN** after 9,519 s: 27 checks
+passed and rtl failed on its 'tool:' row, so release 1.1 is **not signed
+off**. The gate-level bench builds took about 45 minutes each (two at a
+time), which made the run 45 minutes longer than release 1.0's::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  placement    4 of 4 items passed, 42 s
@@ -166,14 +166,41 @@ was not rewritten. The checks that had ended all passed::
     PASS  clocks       16 of 16 items passed, 6144 s
     PASS  constrained  19 of 19 items passed, 6144 s
     PASS  sdc          21 of 21 items passed, 6144 s
+    PASS  bench        16 of 16 items passed, 8519 s
+    PASS  power        4 of 4 items passed, 8625 s
+    PASS  coverage     3 of 3 items passed, 9116 s
+    PASS  gatesim      24 of 24 items passed, 9218 s
+    PASS  ir           2 of 2 items passed, 9234 s
+    PASS  drc          3 of 3 items passed, 9258 s
+    PASS  mutants      2 of 2 items passed, 9333 s
+    OPEN  rtl          4 of 6 items passed, 9519 s
+            fail registers: 7154 of 10636 registers' next states differ from the RTL: u_parser.cur_defer, u_aging_scan.age_busy, ...
+            fail macros: 348 of 878 macro inputs differ from the RTL: u_cuckoo_table.g_slot[7].u_sram.u_macro/addr_in[0], ...
+            note: 215 registers of the RTL have no partner: u_aging_scan.slots_waited[2], ...
+            note: 183 registers of the final netlist have no partner: _81948_, _81949_, ...
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN tpe (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its timing reports give +2.1 ps of setup for ``core_clk`` at SS and
-+5.2 ps of hold at FF in the functional mode (``setup.rpt`` and
-``hold.rpt``, worst of the path group). Bench, coverage, gatesim, mutants,
-rtl, power, ir, drc, antenna, goals and record had no verdict; bench,
-coverage and mutants passed in the separate run of section 2 on the same
-sources. The rtl check failed in every full run of release 1.0 (record
-"RTL check beside other checks").
+.. table:: Sign-off figures, release 1.1 against release 1.0
+
+   ============================================  ================  ================
+   Figure                                        Release 1.1       Release 1.0
+   ============================================  ================  ================
+   setup slack, SS, functional (estimate)        +2.073 ps         +0.087 ps
+   hold slack, FF (estimate)                     +5.184 ps         +4.581 ps
+   clock pin slew, TT                            25.8 ps           28.9 ps
+   port skew, core_clk                           31.8 ps           28.8 ps
+   static IR drop, VSS and VDD (estimate)        2.26%, 1.72%      2.22%, 1.72%
+   power at TT, workload (estimate)              78.1 mW           78.6 mW
+   synthesized standard cells                    60,811            60,303
+   utilization, routed                           57.5%             57.1%
+   wire length                                   569,686 um        561,864 um
+   ============================================  ================  ================
+
+The rtl check failed with the signature of the full runs of release 1.0
+(record "RTL check beside other checks"): 7,154 of 10,636 registers, 348
+of 878 macro inputs and ``u_parser.cur_defer`` first. The check was not
+run alone on release 1.1.
 
 5 Own checks
 ------------
@@ -254,7 +281,7 @@ judged).
 8 Not done
 ----------
 
-- The run was not repeated from a clean checkout, so its databases are not
+- The rtl check was not run alone on release 1.1, and the run was not repeated from a clean checkout, so its databases are not
   shown to repeat; release 1.0's were.
 - CI was not run on the release 1.1 commits before they landed. Its parts
   ran outside it on the same files: the function checks (section 2),

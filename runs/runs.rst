@@ -124,8 +124,8 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                                                   ps
    2026-12-26  release 1.1                      global       -49.0     -6.47      --      0         --     --
                                                 route
-   2026-12-26  release 1.1, sign-off stopped    final,       +2.1      0          +5.2    0         0      18,908 um2
-               unfinished (19 checks passed)    sign-off                          ps                       with macros,
+   2026-12-26  release 1.1 (a966e0d), SIGNOFF   final,       +2.1      0          +5.2    0         0      18,908 um2
+               OPEN (rtl), skew missed          sign-off                          ps                       with macros,
                                                                                                            57.5%
    2026-12-26  cluster tree with dummy loads,   global       -83.0     -7.00      +9.7    0         --     --
                withdrawn                        route                             ps

@@ -17,13 +17,11 @@ programming and hand-off views.
 Release 1.1 is the current layout. It mends three RTL defects of release
 1.0 (the table's slot order beside stash relocations, the age sweep during
 flow clears, and `ev_tvalid` at the second edge of a core reset) and was
-laid out anew with the flow files of release 1.0. The design is **not
-signed off**: the sign-off run of release 1.1 was stopped unfinished when
-this work landed. By then 19 of its checks had passed and none had failed
-(setup and hold at every corner and mode, LVS, equivalence, routing, clocks
-and the constraint checks among them), while gatesim, drc, ir, power and
-rtl were still running or waiting; bench, coverage and mutants passed in a
-separate run on the same sources.
+laid out anew with the flow files of release 1.0. Its sign-off run ended
+**SIGNOFF OPEN**, so the design is **not signed off**: 27 checks passed,
+setup (+2.1 ps at SS), hold (+5.2 ps at FF), DRC, LVS, IR drop, gatesim and
+the goals among them, and the rtl check failed with the same signature as in
+every full run of release 1.0 ('tool:' row in `signoff/pending`).
 Of the project's own checks, the four clock skew checks fail: the new tree
 spreads 76 ps at SS and 60 ps at FF with placement parasitics (limits 60
 and 40 ps), and 66 and 55 ps with the final extraction, where release 1.0
@@ -61,9 +59,8 @@ Open in release 1.1:
 - Table capacity: first refusal at 1,602 to 1,797 entries with random keys
   against the 2,048 the statement of work sizes the table for (interface
   section 5.3).
-- The sign-off run is unfinished: gatesim, drc, ir, power, rtl, antenna,
-  goals and record have no verdict on release 1.1. The rtl check failed in
-  every full run of release 1.0 ('tool:' row in `signoff/pending`).
+- The rtl check fails in the full sign-off run ('tool:' row), as it did in
+  every full run of release 1.0.
 - 8,624 hold buffers, 75% of them on scan links that cross clock leaves
   (plan section 5.2).
 
@@ -104,7 +101,7 @@ are timed with a typical-only view at every corner and taken at an assumed
 | Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +2.1 ps (estimate; sign-off slack check, every mode and corner); -49.3 ps routed before the ECO | sign-off, release 1.1 |
 | Placed slack goal | WNS no worse than -55 ps | +0.19 ps (estimate) on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -190.8 ps before that repair | release 1.1 |
 | Hold at every corner | >= 0 | +5.2 ps at FF (estimate), both modes | sign-off, release 1.1 |
-| Clock pin slew | <= 60 ps | sign-off clocks check passes 16 of 16 items; worst leaf 28.7 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, release 1.1 |
+| Clock pin slew | <= 60 ps | 25.8 ps at TT (sign-off, 16 of 16 clock items); worst leaf 28.7 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, release 1.1 |
 | Ingress throughput | >= 950 beats per 1,000 cycles | 997 | sign-off bench `workload`, release 1.1 |
 | Table throughput | >= 450 operations per 1,000 cycles | 466 | sign-off bench `workload`, release 1.1 |
 | Header to event latency | <= 9 cycles | 9, also for 16 lone responses beside four stash entries | sign-off bench `latency`, release 1.1 |
@@ -112,15 +109,15 @@ are timed with a typical-only view at every corner and taken at an assumed
 | Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 37.9 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, release 1.1; plan section 7.1.1 |
 | Coverage | 90% lines and branches | 99.92% of lines, 99.13% of branches | sign-off, release 1.1 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control, survivor 14 as before (plan section 7.1) | sign-off, release 1.1 |
-| Size | about 49,000 instances (the specification's estimate) | 60,821 synthesized (synthesis report), 24% over the estimate and within the size check's 73,500 (sign-off size check passes); the plan gives the size by unit (plan section 1.1) | sign-off, release 1.1 |
+| Size | about 49,000 instances (the specification's estimate) | 60,811 standard cells synthesized, 24% over the estimate; 55,650 without buffers and ties, the size check's count, within its 73,500; the plan gives the size by unit (plan section 1.1) | sign-off, release 1.1 |
 | Start utilization | 53% | 53.2% (placed 54%, 57.5% routed) | release 1.1 |
 | Outline | 1.6:1, long edge south; die area goal 34,480 to 34,490 um2 | core 229.176 x 143.370 um, die 233.496 x 147.690 um, 34,485 um2 (goal passes) | sign-off, release 1.1 |
 | SLVT share | <= 28% of instances | 13.7% (own check) | release 1.1 |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | not measured on release 1.1 (sign-off ir check unfinished); 2.22% on VSS and 1.72% on VDD on release 1.0 (estimate) | sign-off, release 1.0 |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | 2.26% on VSS, 1.72% on VDD (estimate) | sign-off, release 1.1 |
 | Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.1 |
-| Router DRC | 0 | 0 (detailed router); sign-off drc unfinished on release 1.1 | sign-off, release 1.1 |
+| Router DRC | 0 | 0; sign-off drc passes | sign-off, release 1.1 |
 | Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 76 ps at SS and 60 ps at FF with placement parasitics, 66 and 55 ps with the final extraction: **missed** at both corners (own checks) | release 1.1 |
-| Sign-off | SIGNOFF PASS | **not signed off**: sign-off run stopped unfinished, 19 checks passed, none failed; function checks passed separately | sign-off, release 1.1 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass; rtl open on a 'tool:' row | sign-off, release 1.1 |
 
 ## Use
 
@@ -190,12 +187,10 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The sign-off run of release 1.1 was stopped unfinished, after 19 checks
-  had passed, because its gate-level bench builds had not ended within
-  the time of the landing. It has to be run again (`make signoff`, which
-  finds every stage built and starts at the sign-off command).
-- The sign-off rtl check failed in every full run of release 1.0 and
-  passed all 7 items when run alone (546 to 581 s at 4 jobs with signoff
+- The sign-off rtl check fails in the full run of release 1.1 (7,154 of
+  10,636 registers and 348 of 878 macro inputs, `u_parser.cur_defer`
+  first), as in every full run of release 1.0, whose check passed all 7
+  items when run alone (546 to 581 s at 4 jobs with signoff
   1.6d). The smallest failing set found is `--only
   rtl,gatesim,mutants,coverage,bench` (7 jobs, 4,205 s); without bench the
   same set passes (4,148 s), and so does every pair tried. The verdict
