@@ -144,7 +144,7 @@ outline_bad() {
     WORK_HOME=$PWD/$work NUM_CORES=1 TPE_CORE_WIDTH=$1 \
     "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*" do-2_1_floorplan
 }
-step outline_wide_bad expect_failure "start utilization 40.4% is outside 50 to 56%" outline_bad 300.024
+step outline_wide_bad expect_failure "is outside 50 to 56%: the fixed outline no longer fits the netlist" outline_bad 300.024
 step outline_off_grid_bad expect_failure "is not a multiple of 0.054 um" outline_bad 229.2
 
 # Hand-off check on small views, since CI builds no hand-off views. It reads
