@@ -96,6 +96,69 @@ foreach name [dict keys $small_leaves] {
   lappend wide_leaves [list $driver $dummies [split_sinks $sinks $leaf_limit]]
 }
 
+# Groups of different leaf nets under one upper net can lie together: on the
+# ingress tail branch, five wide leaves each had a few flops in one spot, and
+# their five copies stood within 3 um of each other, about 70 um from the
+# upper buffer, so that the upper net carried five long wires and five buffer
+# pins where one would do. Groups under the same upper net whose flops
+# together span 20 um or less are therefore merged onto one buffer. A copy
+# may join another leaf's first group (whose buffer stays) or another copy;
+# two first groups are never merged, so no leaf buffer is removed, and every
+# flop keeps its tree level.
+proc sinks_span {sinks} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+set by_upper [dict create]
+for {set e 0} {$e < [llength $wide_leaves]} {incr e} {
+  set driver [lindex $wide_leaves $e 0]
+  dict lappend by_upper [[[[$driver getInst] findITerm A] getNet] getName] $e
+}
+set merged_groups [dict create]
+set merge_count 0
+dict for {upper entries} $by_upper {
+  set slots {}
+  foreach e $entries {
+    set groups [lindex $wide_leaves $e 2]
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lappend slots [list $e [expr {$g == 0}] [lindex $groups $g]]
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < [llength $slots] && !$changed} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $slots]} {incr j} {
+        lassign [lindex $slots $i] ei fi si
+        lassign [lindex $slots $j] ej fj sj
+        if {$fi && $fj} continue
+        set union [concat $si $sj]
+        if {[sinks_span $union] > $leaf_reach} continue
+        set owner [expr {$fj ? $ej : $ei}]
+        set slots [lreplace $slots $j $j]
+        lset slots $i [list $owner [expr {$fi || $fj}] $union]
+        incr merge_count
+        set changed 1
+        break
+      }
+    }
+  }
+  foreach slot $slots {
+    lassign $slot e first sinks
+    if {$first} {
+      dict set merged_groups $e [linsert [expr {[dict exists $merged_groups $e] ? [dict get $merged_groups $e] : {}}] 0 $sinks]
+    } else {
+      dict lappend merged_groups $e $sinks
+    }
+  }
+}
+for {set e 0} {$e < [llength $wide_leaves]} {incr e} {
+  lset wide_leaves $e 2 [dict get $merged_groups $e]
+}
+puts "tpe clock tree: $merge_count groups merged by location"
+
 set split_count 0
 foreach entry $wide_leaves {
   lassign $entry driver dummies groups
@@ -113,6 +176,13 @@ foreach entry $wide_leaves {
     if {$first} {
       $leaf_buffer setLocation $x $y
       foreach dummy $dummies { $dummy setLocation $x $y }
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        if {[[$iterm getNet] getId] != [$leaf_net getId]} {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+      }
       set first 0
       continue
     }
@@ -135,6 +205,64 @@ foreach entry $wide_leaves {
     $old_span [llength $groups] [expr {double([$box dx] + [$box dy]) / $dbu}]]
 }
 puts "tpe clock tree: [llength $wide_leaves] leaf nets reworked, $split_count buffers added"
+
+# A leaf buffer drives flop clock pins.
+proc leaf_flops {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} { return {} }
+  set flops {}
+  foreach load [$output getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} { lappend flops $load }
+  }
+  return $flops
+}
+
+# ----------------------------------------------------------------------------
+# Far leaves of a last-level tree buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder stops the H-tree once a region holds 15 clusters or fewer,
+# wherever they lie. Over the west edge, one buffer at x = 86 um fed two leaf
+# buffers within 26 um and four 72 to 111 um away, and those four were the
+# latest of the tree: the wire to them costs about 30 ps at FF, and the near
+# leaves' pins and the builder's dummy load on the same net slow it further.
+# Where a buffer's leaf-buffer loads lie both within 40 um and beyond 60 um,
+# the far ones get a copy of the buffer of their own, placed beside it and fed
+# from the same net. No buffer moves, so no upper wire grows, and every flop
+# keeps its tree level.
+set far_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set near {}
+  set far {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![regexp {^BUF} [[$load getMaster] getName]] || [string match clkload* [$load getName]]} continue
+    if {![llength [leaf_flops $load]]} continue
+    lassign [$load getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance <= 40 * $dbu} { lappend near $iterm } elseif {$distance > 60 * $dbu} { lappend far $iterm }
+  }
+  if {![llength $near] || ![llength $far]} continue
+  incr far_count
+  set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_far_$far_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_far_$far_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "tpe clock tree: [llength $far] far leaves of [$inst getName] on clkbuf_far_$far_count"
+}
+puts "tpe clock tree: $far_count buffers for far leaves"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins one level above the register leaves
@@ -172,6 +300,7 @@ proc leaf_buffers {root} {
 # 400 ps late. Each SRAM gets a buffer of its own instead, fed from the net
 # that drives the upper tree buffer, so that it still switches with that
 # level and no tree net carries the SRAM pins.
+set sram_groups {}
 foreach entry $::tpe_sram_clocks {
   lassign $entry inst_name port_name
   set sram [$block findInst $inst_name]
@@ -207,8 +336,46 @@ foreach entry $::tpe_sram_clocks {
   [$sram_buffer findITerm A] connect $feed_net
   [$sram_buffer findITerm Y] connect $sram_net
   [$sram findITerm clk] connect $sram_net
+  dict lappend sram_groups [$feed_net getName] $sram_buffer
   puts [format "tpe clock tree: %s from %s by %s, %.1f um from leaf %s" $inst_name [$feed_net getName] \
     [[$upper_buffer getMaster] getName] [expr {double($best) / $dbu}] [$nearest getName]]
+}
+
+# The eight table SRAMs share one feed net. Their buffers made it the most
+# loaded tree net (13 loads over 180 um), and every flop under it arrived
+# about 20 ps after the rest of the tree (clkbuf_4_14_0 and clkbuf_4_15_0 of
+# the ungated registers). Where two or more SRAM buffers share a feed net,
+# they move to a trunk buffer of their own: a copy of the feed net's driver,
+# fed from that driver's input net and placed at the SRAM buffers' centre.
+# The SRAMs keep their number of stages, and the feed net keeps only its
+# tree buffers.
+set trunk_count 0
+dict for {feed_name buffers} $sram_groups {
+  if {[llength $buffers] < 2} continue
+  set feed_net [$block findNet $feed_name]
+  set feed_driver [[$feed_net getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$feed_driver getMaster] getName]]} {
+    error "$feed_name is not driven by a tree buffer"
+  }
+  set trunk_input [[$feed_driver findITerm A] getNet]
+  set xs [lmap buffer $buffers { lindex [$buffer getLocation] 0 }]
+  set ys [lmap buffer $buffers { lindex [$buffer getLocation] 1 }]
+  incr trunk_count
+  set trunk [odb::dbInst_create $block [$feed_driver getMaster] clkbuf_sram_trunk_$trunk_count]
+  $trunk setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $trunk setPlacementStatus PLACED
+  set trunk_net [odb::dbNet_create $block clknet_sram_trunk_$trunk_count]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $trunk_input
+  [$trunk findITerm Y] connect $trunk_net
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $trunk_net
+  }
+  puts [format "tpe clock tree: %d SRAM buffers of %s on %s, fed from %s" [llength $buffers] $feed_name \
+    [$trunk getName] [$trunk_input getName]]
 }
 global_connect
 

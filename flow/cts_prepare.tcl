@@ -25,3 +25,12 @@ puts "tpe clock tree: [llength $::tpe_sram_clocks] SRAM clock pins taken off"
 
 # Clock wires are estimated on M5 rather than the platform's average layer.
 set_wire_rc -clock -layer M5
+
+# Leaf clusters of at most 20 flops within 30 um. With the builder's own
+# choice (30 flops within 50 um) the H-tree of the ungated registers stopped
+# one level higher, and leaves over the west edge hung 70 to 110 um from
+# their tree buffer (run record "Clock tree clusters"). Smaller clusters (at
+# most 10 flops, or within 20 um) made the spread worse. Set here, since the
+# flow reads them after this script and only the tree stage uses them.
+set ::env(CTS_CLUSTER_SIZE)     20
+set ::env(CTS_CLUSTER_DIAMETER) 30
