@@ -56,6 +56,7 @@ set hold_margin   5e-12
 set setup_guard   5e-12
 set setup_passes  16
 set hold_passes   6
+set rounds        3
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -182,59 +183,70 @@ summary before
 # Setup
 # ----------------------------------------------------------------------------
 
+# A hold swap can speed a neighbour's setup path or slow it within the
+# guard, so the worst setup endpoint after the hold passes can run through
+# cells that no setup pass saw. Setup and hold passes therefore run again,
+# up to three rounds, while setup endpoints remain and the last round made
+# a swap. On the release 1.2 route one round left -1.0 ps at
+# u_parser.resume_crc[9] through two RVT cells that no setup pass had met.
 set setup_swaps 0
-for {set pass 1} {$pass <= $setup_passes} {incr pass} {
-  set count 0
-  foreach path_end [setup_ends 3] {
-    foreach cell [path_cells $path_end] {
-      set new [flavour [master_of $cell] fast]
-      if {$new eq ""} continue
-      swap $cell $new
-      incr count
-    }
-  }
-  incr setup_swaps $count
-  puts "tpe eco: setup pass $pass, $count cells to SLVT"
-  if {!$count} break
-}
-summary "after setup"
-set setup_floor [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-
-# Each endpoint under the margin takes slower flavours along its path, one
-# cell at a time, until it meets the margin. A swap that costs the cell its
-# setup guard, worsens the block's setup slack or gains no hold is undone.
 set hold_swaps 0
-for {set pass 1} {$pass <= $hold_passes} {incr pass} {
-  set ends [hold_ends $hold_margin]
-  if {![llength $ends]} break
-  set count 0
-  foreach pin $ends {
-    set path_end [lindex [find_timing_paths -path_delay min -to $pin -sort_by_slack] 0]
-    foreach cell [path_cells $path_end] {
-      set hold [hold_at $pin]
-      if {$hold >= $hold_margin} break
-      set old [master_of $cell]
-      set new [flavour $old slow]
-      if {$new eq ""} continue
-      set setup [setup_through $cell]
-      swap $cell $new
-      set worst [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
-      if {[setup_through $cell] < min($setup, $setup_guard) || $worst < $setup_floor || [hold_at $pin] <= $hold} {
-        swap $cell $old
-      } else {
+for {set round 1} {$round <= $rounds} {incr round} {
+  set round_swaps [expr {$setup_swaps + $hold_swaps}]
+  for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+    set count 0
+    foreach path_end [setup_ends 3] {
+      foreach cell [path_cells $path_end] {
+        set new [flavour [master_of $cell] fast]
+        if {$new eq ""} continue
+        swap $cell $new
         incr count
       }
     }
+    incr setup_swaps $count
+    puts "tpe eco: setup pass $pass, $count cells to SLVT"
+    if {!$count} break
   }
-  incr hold_swaps $count
-  puts "tpe eco: hold pass $pass, [llength $ends] endpoints, $count cells slower"
-  if {!$count} break
+  summary "after setup"
+  set setup_floor [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+
+  # ----------------------------------------------------------------------------
+  # Hold
+  # ----------------------------------------------------------------------------
+
+  # Each endpoint under the margin takes slower flavours along its path, one
+  # cell at a time, until it meets the margin. A swap that costs the cell its
+  # setup guard, worsens the block's setup slack or gains no hold is undone.
+  for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+    set ends [hold_ends $hold_margin]
+    if {![llength $ends]} break
+    set count 0
+    foreach pin $ends {
+      set path_end [lindex [find_timing_paths -path_delay min -to $pin -sort_by_slack] 0]
+      foreach cell [path_cells $path_end] {
+        set hold [hold_at $pin]
+        if {$hold >= $hold_margin} break
+        set old [master_of $cell]
+        set new [flavour $old slow]
+        if {$new eq ""} continue
+        set setup [setup_through $cell]
+        swap $cell $new
+        set worst [[lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+        if {[setup_through $cell] < min($setup, $setup_guard) || $worst < $setup_floor || [hold_at $pin] <= $hold} {
+          swap $cell $old
+        } else {
+          incr count
+        }
+      }
+    }
+    incr hold_swaps $count
+    puts "tpe eco: hold pass $pass, [llength $ends] endpoints, $count cells slower"
+    if {!$count} break
+  }
+  summary "after hold"
+  puts "tpe eco: round $round done"
+  if {![llength [setup_ends]] || $setup_swaps + $hold_swaps == $round_swaps} break
 }
-summary "after hold"
 
 # ----------------------------------------------------------------------------
 # Slew
