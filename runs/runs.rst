@@ -137,6 +137,15 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
                                                                                   ps                       ps estimate
    2026-12-26  placement margin, stopped        global       -93.2     -7.57      --      0         --     --
                before detailed routing          route
+   2026-12-27  release 1.2, SRAM trunk tree     clock tree   -0.34     --         -1.6    --        --     skew 56 / 38
+               (acd2f26)                                                          ps                       ps estimate
+   2026-12-27  release 1.2                      global       -49.4     -6.03      --      0         --     --
+                                                route
+   2026-12-27  release 1.2, ECO of one round    ECO          -1.0      --         +5.1    0         0      --
+                                                                                  ps
+   2026-12-27  release 1.2 (acd2f26), SIGNOFF   final,       +0.30     0          +5.1    0         0      18,660 um2
+               OPEN (rtl), skew met             sign-off                          ps                       with macros,
+                                                                                                           57.2%
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -152,6 +161,7 @@ rule", "Parse loop, third step", "Route with full repair after the
 tree", "Route with placement repair", "Release 1.0: sign-off from a clean
 checkout" (with its rerun on signoff 1.6d), "Tree rework", "Clock tree
 clusters", "RTL check beside other checks" and "Release 1.1: table slots,
-age sweep beside a clear, ev_tvalid in reset". The figures
+age sweep beside a clear, ev_tvalid in reset" and "Release 1.2: clock tree
+with an SRAM trunk". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
