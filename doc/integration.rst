@@ -15,13 +15,13 @@ each 100GbE port, each fed by the flow engine of its port on the south edge
 and programmed over APB on the west edge. Ports, registers and event records
 are given in the interface document, and the design in the plan.
 
-The figures below come from release 1.1 (run 2026-12-26 release 1.1),
-which the flow built from an empty build folder, and from its sign-off run,
-unless another run is named. That sign-off run ended
-SIGNOFF OPEN with 27 checks passing and the rtl check open, so the block
-is not signed off. The rtl check fails in every full run of the sign-off
-command and passed all its items when run alone on the databases of
-release 1.0.
+The figures below come from release 1.2 (run 2026-12-27 release 1.2),
+which keeps the netlist and placement of release 1.1 and has a new clock
+tree and route, and from its sign-off run, unless another run is named.
+That sign-off run ended SIGNOFF OPEN with 27 checks passing and the rtl
+check open, so the block is not signed off. The rtl check fails in every
+full run of the sign-off command and passed all its items when run alone
+on the databases of releases 1.0 and 1.1.
 
 2. Outline and pins
 ===================
@@ -221,14 +221,14 @@ The static drop of the block alone, with ideal supplies at the feed points
 and each SRAM taken at 3 mW, is given below. The limit is 3% of the 0.7 V
 supply on each rail.
 
-.. table:: Static drop and power, sign-off of run 2026-12-26 release 1.1
+.. table:: Static drop and power, sign-off of run 2026-12-27 release 1.2
 
    ==========  ===========  =================================================
    Figure      Value        Worst place
    ==========  ===========  =================================================
-   drop VSS    2.26%        15.8 mV, clock buffer of table macro 2
+   drop VSS    2.18%        15.3 mV, clock buffer of table macro 2
    drop VDD    1.72%        12.1 mV, table macro 1
-   power       78.1 mW      TT, workload run, 55.7 mW of it in the macros
+   power       77.4 mW      TT, workload run, 55.7 mW of it in the macros
    ==========  ===========  =================================================
 
 These figures are estimates (section 10). The chip's grid, bumps and package
@@ -251,7 +251,7 @@ the final extraction.
    ========  ==========  ==========  =====================================  ======================
    Clock     func        shift       Drives                                 Mean arrival SS, FF
    ========  ==========  ==========  =====================================  ======================
-   core_clk  1.111 ns    10 ns       everything but the APB slave, through  345 ps, 226 ps
+   core_clk  1.111 ns    10 ns       everything but the APB slave, through  352 ps, 231 ps
                                      30 clock gates, and the ten SRAMs
    apb_clk   10 ns       10 ns       APB slave and the APB side of the      74 ps, 47 ps
                                      register handshake (83 flops)
@@ -263,13 +263,14 @@ every crossing to 1,111 ps with the clock latencies ignored and drops hold
 between the clocks. The chip need not relate the clocks in phase or
 frequency, but its timing must treat them as asynchronous at the block.
 
-The skew of ``core_clk`` at the flops is 76 ps at SS and 60 ps at FF, read
-with placement parasitics as the limits are defined, which misses both the
-SS limit of 60 ps and the FF limit of 40 ps (plan section 5.1). With the
-final extraction it is 66 ps at SS and 55 ps at FF. The SRAM clocks are
-tapped one tree level above the register leaves on purpose. With the final
-extraction they arrive at 235 to 270 ps at FF, within the spread of the
-flops (217 to 272 ps).
+The skew of ``core_clk`` at the flops is 56 ps at SS and 38 ps at FF, read
+with placement parasitics as the limits are defined, within the SS limit
+of 60 ps and the FF limit of 40 ps (plan section 5.1). With the final
+extraction it is 55 ps at SS and 38 ps at FF. The SRAM clocks are tapped
+one tree level above the register leaves on purpose. With the final
+extraction they arrive at 227 to 257 ps at FF, within the spread of the
+flops (231 to 269 ps) but for the two context SRAMs, 4 ps before the
+earliest flop.
 
 5.2 Resets
 ----------
@@ -341,7 +342,7 @@ bounded to 1,561 ps, its input budget and one core period.
 
 The reset gates put ``core_rst_n`` to ``in_tready`` into one core period
 with both the input and the output budget. That path has
-21.3 ps of slack at SS in OpenSTA with the final extraction of release 1.1,
+20.4 ps of slack at SS in OpenSTA with the final extraction of release 1.2,
 the worst of the output paths, so
 the chip must not spend more than its budgets there. ``apb_rst_n`` to
 ``apb_pready`` has the same form in the APB period.
@@ -419,7 +420,7 @@ document, section 6.3).
 =================
 
 ``make handoff`` writes the views below from the final database of run
-2026-12-26 release 1.1, after the routed ECO.
+2026-12-27 release 1.2, after the routed ECO.
 
 .. table:: Hand-off views
 
@@ -477,27 +478,26 @@ static drop takes each SRAM at an assumed 3 mW, and the power figure rests
 on the same assumption and on the typical views. Every figure that rests on
 either is an estimate. These are listed below.
 
-.. table:: Estimates, sign-off of run 2026-12-26 release 1.1
+.. table:: Estimates, sign-off of run 2026-12-27 release 1.2
 
    ==============================  =================================  ==============================
    Figure                          Value                              Rests on
    ==============================  =================================  ==============================
-   setup slack, SS                 +2.1 ps                            SRAM timing view, as the worst
+   setup slack, SS                 +0.3 ps                            SRAM timing view, as the worst
                                                                       of all paths
-   hold slack, FF                  +5.2 ps                            SRAM timing view, as the worst
+   hold slack, FF                  +5.1 ps                            SRAM timing view, as the worst
                                                                       of all paths
    every path into or out of an    --                                 SRAM timing view, at SS and FF
    SRAM, at either corner
    SRAM arcs in the Liberty views  --                                 SRAM timing view
-   static drop, VSS                2.26%                              3 mW per SRAM
+   static drop, VSS                2.18%                              3 mW per SRAM
    static drop, VDD                1.72%                              3 mW per SRAM
-   power                           78.1 mW                            3 mW per SRAM, SRAM views
+   power                           77.4 mW                            3 mW per SRAM, SRAM views
    ==============================  =================================  ==============================
 
 Other limits known at this route:
 
 * The block is not signed off (section 1).
-* The ``core_clk`` skew misses its limits at SS and FF (section 5.1).
 * The derived platform keeps V9 and Pad (section 3.2).
 * The SRAM macros are empty in the GDS (section 9).
 * The hand-off views were not read back at a chip top, and no scan

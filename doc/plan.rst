@@ -788,7 +788,13 @@ Afterwards each SRAM is clocked by a buffer of its own, fed from the net that
 drives the tree buffer above its nearest register leaves, so that the SRAMs
 switch one tree level ahead of the registers. A buffer per SRAM is needed
 because an SRAM clock pin loads 25 fF, as much as fifty flops, and seven of
-them on one tree net delayed every register below that net. The early clock
+them on one tree net delayed every register below that net. Where two or
+more SRAM buffers share a feed net, as the eight table SRAMs and the two
+context SRAMs do, they hang on a trunk buffer of their own, a copy of that
+net's driver fed one level higher, so that the feed net keeps only its
+tree buffers and the SRAMs keep their number of stages. Before the trunks,
+the table SRAMs' buffers made their feed net the most loaded of the tree,
+and every register below it arrived about 20 ps after the rest. The early clock
 gives the table's write and chip enables (``we_in``, ``ce_in``) their hold
 margin, at the cost of setup margin. Hold repair leaves both nets alone, so
 their hold must be met by the paths as built. Clock wires are estimated on M5 during repair and routed on
@@ -851,39 +857,54 @@ repair had left inside that target reached 331.3 ps at FF after routing,
 against 320 ps (run 2026-12-24 route of the parse loop change).
 
 The tree builder balances each gated branch on its own, and the branches
-against each other with whole delay buffers of 20 to 30 ps at SS. Measured
-with the clock wires, the tree of release 1.1 (run 2026-12-26 release 1.1)
-spreads 76 ps at SS (368 to 444 ps) and 60 ps at FF (235 to 295 ps), over
-both limits. The FF limit assumed that the spread scales with the buffer
-delays, but about half of it is wire delay, which does not. The table below
-gives the arrivals by branch at SS.
+against each other with whole delay buffers of 20 to 30 ps at SS. The tree
+stage gives it leaf clusters of at most 20 flops within 30 um, where its
+own choice (30 flops within 50 um) stopped the H-tree of the ungated
+registers one level higher and left leaves over the west edge 70 to
+110 um from their tree buffer. After the builder, besides the leaf rule
+above, split leaf groups under one upper net whose flops together span
+20 um or less are merged onto one buffer, and where a tree buffer's
+leaf-buffer loads lie both within 40 um and beyond 60 um, the far ones get
+a copy of the buffer placed beside it and fed from the same net. No flop
+changes its tree level. Measured with the clock wires, the tree of release
+1.2 (run 2026-12-27 release 1.2) spreads 56 ps at SS (388 to 444 ps) and
+38 ps at FF (248 to 286 ps), within both limits. The FF limit assumed that
+the spread scales with the buffer delays, but about half of it is wire
+delay, which does not, so the FF figure has the smaller margin. The table
+below gives the arrivals by branch at SS.
 
-.. table:: Arrival by branch, release 1.1, SS
+.. table:: Arrival by branch, release 1.2, SS
 
    ===========================================  =====  =============  =========
    Branch                                       Flops  Range (ps)     Mean (ps)
    ===========================================  =====  =============  =========
-   parser stage 1 gate                          1,706  368.1 - 398.9  382.3
-   parser stage 2 gate                          3,487  391.9 - 412.1  403.2
-   parser record and hold gates (r2, r3, hold)    393  389.0 - 440.0  400.5
-   matcher record gate                            121  407.6 - 421.6  413.6
-   context entry gates                            548  382.1 - 424.3  406.3
-   ingress head and tail gates                    314  391.8 - 414.1  406.0
-   event ring gates                               968  397.6 - 406.8  401.7
-   function-code allow gates                      256  404.9 - 408.0  406.4
-   timeout register gates                          38  424.5 - 425.9  425.1
-   ungated registers                            2,427  394.4 - 443.8  404.8
+   parser stage 1 gate                          1,706  388.2 - 423.6  407.5
+   parser stage 2 gate                          3,487  393.7 - 420.9  405.9
+   parser record and hold gates (r2, r3, hold)    393  390.0 - 444.2  410.1
+   matcher record gate                            121  402.9 - 420.3  414.4
+   context entry gates                            548  407.9 - 425.2  419.2
+   ingress head and tail gates                    314  392.1 - 412.6  404.9
+   event ring gates                               968  399.5 - 429.6  408.5
+   function-code allow gates                      256  405.0 - 408.2  406.5
+   timeout register gates                          38  424.5 - 426.1  425.1
+   ungated registers                            2,427  394.8 - 429.0  413.3
    ===========================================  =====  =============  =========
 
-In release 1.1 the early end is the parser stage 1 branch, whose mean lies
-about 20 ps before that of the other large branches, and the late end is
-the ungated registers and the parser r3 gate (55 flops, 427.6 to 440.0 ps).
-The earliest leaves are parser stage 1 leaves under
-``clkbuf_3_1_0_u_parser.s1_clk`` (368 ps), and the latest are three leaves
-of ungated registers along the west edge (x 10 to 22 um) under
-``clkbuf_4_0_0_core_clk_regs`` (441 to 444 ps). In the release 1.0 tree (run
-2026-12-25 route with placement repair) the early end at both corners was
-the first leaves of the parser stage 1 and matcher record branches. Its
+In release 1.2 the late end is the parser r3 gate (55 flops, 433.1 to
+444.2 ps), 15 ps after the latest flop of any other branch, and the early
+end is the first leaves of the parser stage 1 and r2 gates and of the
+ingress gates (388 to 392 ps). In release 1.1, whose tree the flow of
+release 1.0 built on the same placement, the spread was 76 ps at SS and
+60 ps at FF: the early end was the parser stage 1 branch (368 ps, its mean
+about 20 ps before that of the other large branches) and the late end
+three leaves of ungated registers along the west edge (x 10 to 22 um)
+under ``clkbuf_4_0_0_core_clk_regs`` (441 to 444 ps). The cluster tree
+alone took that end away on this placement but left 48 ps at FF: the
+latest flops then hung under the one tree net that also fed the buffers of
+the eight table SRAMs, which the SRAM trunks of section 5 took off it. In
+the release 1.0 tree (run 2026-12-25 route with placement repair) the early
+end at both corners was the first leaves of the parser stage 1 and matcher
+record branches. Its
 late end was four leaves of ungated registers near the west edge (the core
 side of the APB handshake and some parser stage 2 continuation registers),
 which hung 73 to 112 um from the one tree buffer above them, and the leaves
@@ -894,11 +915,12 @@ The limits are read with placement parasitics, the tree's own estimate.
 The same check with the final extraction in their place gives other
 figures; the own checks read both since the run record "Clock tree
 clusters" (rows ``clock_routed_ss`` and ``clock_routed_ff``). With the
-final extraction the release 1.1 tree reads 66 ps at SS (339 to 405 ps) and
-55 ps at FF (217 to 272 ps), also over both limits. The figures are
-listed below for the release 1.0 tree and for the first three attempts on
-the FF skew, all tried on the release 1.0 placement and routed; a fourth
-was stopped at global route.
+final extraction the release 1.2 tree reads 55 ps at SS (355 to 411 ps) and
+38 ps at FF (231 to 269 ps), within both limits, where the release 1.1 tree
+read 66 and 55 ps. The figures are listed below for the release 1.0 tree,
+for the first three attempts on the FF skew, all tried on the release 1.0
+placement and routed (a fourth was stopped at global route), and for the
+release 1.2 tree on the release 1.1 placement.
 
 The first, a rework of the tree (record "Tree rework"), cut wide leaves at
 the widest gap between flops, moved the last-level buffers of the large
@@ -935,22 +957,30 @@ arrivals. The tree used the margin up (setup +0.05 ps after its repair)
 and global route stood at -93.2 ps against the release's -60.3 ps, with
 the loop's endpoints 2 to 3 ps and ``scan_en`` into the clock gates 9 ps
 worse than in the release, so it was stopped before detailed routing.
-None of the attempts is in the flow; the last three are kept as patches in
+The fifth (record "Release 1.2: clock tree with an SRAM trunk") is the
+second on the release 1.1 placement, with the SRAM trunks. Its tree
+stage's setup repair started 16 ps nearer closure than release 1.1's,
+global route stood within 0.4 ps of release 1.1's, and the routed ECO,
+with its rounds (section 5.2), closed setup at +0.3 ps. It is the flow's
+tree since release 1.2; the first four attempts are kept as patches in
 runs/.
 
-.. table:: Clock skew, release 1.0 tree and the three attempts
+.. table:: Clock skew, release 1.0 tree, three attempts and the release 1.2 tree
 
-   =========================  ============  ============  ============  ============
-   Figure (ps)                Release 1.0   Tree rework   Cluster tree  Dummy loads
-   =========================  ============  ============  ============  ============
-   skew SS, estimate          49            41            43            41
-   skew FF, estimate          46            35            39            36
-   skew SS, final extraction  54            66            46            45
-   skew FF, final extraction  40            51            39            37
-   insertion SS, estimate     438           430           428           428
-   setup WNS after the ECO    +0.1          +0.05         -5.1          -22.3
-   hold WNS after the ECO     +5.1          +4.3          -1.1          +5.1
-   =========================  ============  ============  ============  ============
+   =========================  ============  ============  ============  ============  ============
+   Figure (ps)                Release 1.0   Tree rework   Cluster tree  Dummy loads   Release 1.2
+   =========================  ============  ============  ============  ============  ============
+   skew SS, estimate          49            41            43            41            56
+   skew FF, estimate          46            35            39            36            38
+   skew SS, final extraction  54            66            46            45            55
+   skew FF, final extraction  40            51            39            37            38
+   insertion SS, estimate     438           430           428           428           444
+   setup WNS after the ECO    +0.1          +0.05         -5.1          -22.3         +0.3
+   hold WNS after the ECO     +5.1          +4.3          -1.1          +5.1          +5.1
+   =========================  ============  ============  ============  ============  ============
+
+The first four columns are on the release 1.0 placement, the last on the
+release 1.1 placement.
 
 A fix must hold on the routed tree as well as on the estimate, and must
 leave the routed ECO able to close timing: the parse loop closes with
@@ -1009,33 +1039,34 @@ Hold is repaired after the tree and again at global route, and the buffers
 it adds are counted on the final database by ``scripts/hold_buffers.tcl``.
 The repair's own message counts only its last pass, so the databases are
 read instead. The table gives the count by path class for the route of
-release 1.1 (run 2026-12-26 release 1.1), at FF with the final extraction.
+release 1.2 (run 2026-12-27 release 1.2), at FF with the final extraction.
 
-.. table:: Hold buffers by path class, release 1.1
+.. table:: Hold buffers by path class, release 1.2
 
    =============================  =======  ======  ====  =====
    Class                          Mode     Tree    GRT   Total
    =============================  =======  ======  ====  =====
-   scan shift (into an SI pin)    shift    5,840   612   6,452
+   scan shift (into an SI pin)    shift    5,913   576   6,489
    SRAM outputs                   func     0       0     0
-   functional                     func     2,108   64    2,172
-   total                                   7,948   676   8,624
+   functional                     func     1,241   50    1,291
+   total                                   7,154   626   7,780
    =============================  =======  ======  ====  =====
 
-The 8,624 buffers are 12.0% of the 71,884 logic cells. Scan shift takes
-75% of them, because the chains are stitched by location alone
-(``flow/scan_stitch.tcl``), so 59% of the links change leaf, and a link
-between two branches sees the 5% derate on the unshared part of both clock
-paths as well as the skew. The 3,349 links between branches carry 5,285
-buffers, the 2,742 between leaves of one branch 1,121, the 4,234 within
-one leaf 2, and the 16 from the scan inputs 44. Ordering each strip by
-branch and leaf ahead of location would leave about one crossing a leaf,
-so most of the scan buffers would go, at the price of longer chain wires.
-That estimate was not measured, and the chain order is unchanged. The
-functional class is mostly the parser's flop-to-flop paths (1,005) and the
-ingress and time-base inputs (804), whose minimum input delay of 0 ps lies
-at the mean clock arrival. Another 256 sit on the paths from the context
-and ingress flops into the SRAM inputs. No SRAM output path needs a buffer,
+Release 1.1 had 8,624 on the same placement with the tree of release 1.0
+(6,452 scan, 2,172 functional). Scan shift takes 83% of the 7,780, because
+the chains are stitched by location alone (``flow/scan_stitch.tcl``), so
+60% of the links change leaf, and a link between two branches sees the 5%
+derate on the unshared part of both clock paths as well as the skew. The
+3,349 links between branches carry 5,347 buffers, the 2,809 between leaves
+of one branch 1,096, the 4,167 within one leaf 3, and the 16 from the scan
+inputs 43. Ordering each strip by branch and leaf ahead of location would
+leave about one crossing a leaf, so most of the scan buffers would go, at
+the price of longer chain wires. That estimate was not measured, and the
+chain order is unchanged. The functional class is mostly the ingress and
+time-base inputs (721), whose minimum input delay of 0 ps lies at the mean
+clock arrival, and the parser's flop-to-flop paths (342). Another 147 sit
+on the paths from the context and ingress flops into the SRAM inputs. No
+SRAM output path needs a buffer,
 because the SRAM's clock-to-output of 218 ps exceeds the early tap.
 
 Setup, hold and slew get one scripted ECO on the routed database before the
@@ -1051,7 +1082,10 @@ since ASAP7 has one rule set, and the result is read for each corner.
    ==========================  =================================  ===========================
    setup slack < 0 at SS       data-path cells to SLVT            16 passes, 3 paths an
                                                                   endpoint
-   hold slack < 5 ps           path cells one flavour slower      5 ps setup slack kept
+   hold slack < 5 ps           path cells one flavour slower      5 ps setup slack kept,
+                                                                  6 passes
+   setup slack < 0 after hold  setup and hold passes again        3 rounds, while a round
+                                                                  swaps a cell
    slew over the cell limit    net driver to SLVT                 one swap a driver
    slew still over             loads of the net to RVT            setup guard of 5 ps and
                                                                   the setup floor kept
@@ -1072,8 +1106,17 @@ the eighth pass still moved 12 cells (run 2026-12-25 route with full
 repair). Clock buffers and clock gates keep their flavour, because a swap
 there would move a whole branch. The hold margin covers only the difference
 between the ECO's extraction and sign-off's, which was 2 ps at most on the
-first route. A hold swap is undone if it gains no hold or leaves the cell
-with less setup slack than 5 ps and less than before. A trial of the moves on
+first route. A hold swap is undone if it gains no hold, leaves the cell
+with less setup slack than 5 ps and less than before, or takes the block's
+worst setup slack below the level that the setup passes left. A hold swap
+can still move the worst setup endpoint, probably because a slower flavour
+loads its driver's net less (the paths were not traced), and a setup
+endpoint can then run through cells that no setup pass met. The setup and hold passes therefore run again while setup
+endpoints remain, up to three rounds: on the route of release 1.2 one round
+left -1.0 ps at ``u_parser.resume_crc[9]`` through two RVT cells, and two
+rounds ended at +0.3 ps with hold at +5.1 ps (run 2026-12-27 release 1.2).
+The swaps to SLVT are not monotonic for setup either: in both rounds the
+setup passes ended at -5.6 ps, and the hold passes at a better figure. A trial of the moves on
 the database of the run "Route of the frozen RTL", timed with that run's
 final extraction, took setup from -108.5 ps to -22.8 ps with about 1,400
 cells to SLVT and mended both hold misses, but left 10 of the 12 slew

@@ -4,10 +4,11 @@
 # ============================================================================
 # Usage: scripts/tree_trial.sh OUT_DIR ["more builder arguments"]
 # Run from the repository root once build/ holds placement repair
-# (3_place.odb). Uses the committed flow/cts_prepare.tcl and
-# flow/cts_finish.tcl (cut before its repair) and the builder settings of
-# flow/backend.mk, adds the given arguments, writes OUT_DIR/tree.odb and runs
-# scripts/check_clock_tree.tcl on it at SS and FF (OUT_DIR/SS.txt, FF.txt).
+# (3_place.odb). Uses the committed flow/cts_prepare.tcl (with its leaf
+# cluster settings), flow/cts_finish.tcl (cut before its repair) and the
+# builder settings of flow/backend.mk, adds the given arguments, writes
+# OUT_DIR/tree.odb and runs scripts/check_clock_tree.tcl on it at SS and FF
+# (OUT_DIR/SS.txt, FF.txt).
 # An aid for trials of the tree; the tree stage itself is `make cts`.
 set -euo pipefail
 out=$(realpath -m "$1")

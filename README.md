@@ -12,65 +12,79 @@ Chip integration places eight copies; the integration notes
 (`doc/integration.rst`) give the outline, pins, supply, clocks, scan,
 programming and hand-off views.
 
-![Final layout of release 1.1: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-26-release-1.1-final.png)
+![Final layout of release 1.2: parser orange, context memory magenta, table blue, matcher and events green, APB purple, macros dark](runs/img/2026-12-27-release-1.2-final.png)
 
-Release 1.1 is the current layout. It mends three RTL defects of release
-1.0 (the table's slot order beside stash relocations, the age sweep during
-flow clears, and `ev_tvalid` at the second edge of a core reset) and was
-laid out anew with the flow files of release 1.0. Its sign-off run ended
-**SIGNOFF OPEN**, so the design is **not signed off**: 27 checks passed,
-setup (+2.1 ps at SS), hold (+5.2 ps at FF), DRC, LVS, IR drop, gatesim and
-the goals among them, and the rtl check failed with the same signature as in
-every full run of release 1.0 ('tool:' row in `signoff/pending`).
-Of the project's own checks, the four clock skew checks fail: the new tree
-spreads 76 ps at SS and 60 ps at FF with placement parasitics (limits 60
-and 40 ps), and 66 and 55 ps with the final extraction, where release 1.0
-had 49 and 46 ps (40 ps at FF routed). The table refuses its first insert
-with random keys at 1,602 to 1,797 entries, not at the 2,048 it is sized
-for. Each stands in `signoff/pending` with its cause.
+Release 1.2 is the current layout. It keeps the RTL, netlist and placement
+of release 1.1, which mended three RTL defects of release 1.0 (the table's
+slot order beside stash relocations, the age sweep during flow clears, and
+`ev_tvalid` at the second edge of a core reset), and builds a new clock
+tree on that placement, then routes and repairs it again. Its sign-off run ended **SIGNOFF OPEN**,
+so the design is **not signed off**: 27 checks passed, setup (+0.30 ps at
+SS), hold (+5.1 ps at FF), DRC, LVS, IR drop, gatesim and the goals among
+them, and the rtl check failed as in every full run before ('tool:' row in
+`signoff/pending`).
+The new tree meets the plan's skew limits at both corners: 56 ps at SS and
+38 ps at FF with placement parasitics (limits 60 and 40 ps), 55 and 38 ps
+with the final extraction, where release 1.1 had 76 and 60 ps (66 and 55
+routed). The table refuses its first insert with random keys at 1,602 to
+1,797 entries, not at the 2,048 it is sized for; that row stands in
+`signoff/pending` with its cause.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the route that `make final` built into an empty build
-folder from the RTL and flow files of commit a966e0d, with nothing set on
-the command line, followed by `make signoff SIGNOFF_ARGS=--record` (run
-record "Release 1.1: table slots, age sweep beside a clear, ev_tvalid in
-reset"). The flow started on the same file contents just before they were
-committed, and ran while other jobs shared the machine. Unlike release 1.0
-it was not repeated from a clean checkout. Commits after a966e0d change
-documents, records and `signoff/pending` only.
+Release 1.2 is the route that `make final` built from the RTL and flow
+files of commit acd2f26, with nothing set on the command line, in a build
+folder that held the release 1.1 stages through placement repair, whose
+inputs are unchanged, followed by `make signoff SIGNOFF_ARGS=--record`
+(run record "Release 1.2: clock tree with an SRAM trunk"). It was not
+repeated from an empty build folder; the stages before the tree are those
+of release 1.1, which was built from an empty folder from commit a966e0d.
+Commits after acd2f26 change documents, records, CI and
+`signoff/pending` only.
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- A record alone in the block keeps the 9-cycle latency while relocations
-  run, a flow clear no longer stops the age sweep, and no event transfers
-  after the first edge of a core reset (plan sections 2.9, 2.13 and 5).
-  Each has a bench step that fails on release 1.0 (run record, section 2).
-- Table throughput stays at 466 operations per 1,000 cycles, a flow clear
-  under full load takes 7,165 cycles (limit 10,000), and no insert is
-  refused below 1,500 entries.
-- Setup closes at SS with +2.1 ps after the routed ECO, and hold at FF
-  with +5.2 ps (sign-off slack check).
+- Clock skew within the plan's limits at SS and FF, with placement
+  parasitics and with the final extraction (own checks). The tree stage
+  builds leaf clusters of at most 20 flops within 30 um, merges split leaf
+  groups by location, gives far leaves a copy of their tree buffer, and
+  hangs the SRAM buffers on a trunk buffer of their own where two or more
+  share a feed net (plan section 5.1).
+- The routed ECO runs its setup and hold passes again while setup
+  endpoints remain (up to three rounds); one round left -1.0 ps on this
+  route, two closed it (plan section 5.2).
+- Hold buffers fall to 7,780 from 8,624 (release 1.0: 7,633), and the
+  tree's hold repair no longer stops short on scan links.
 
-Open in release 1.1:
+Kept from release 1.1: a record alone in the block keeps the 9-cycle
+latency while relocations run, a flow clear no longer stops the age sweep,
+and no event transfers after the first edge of a core reset (plan sections
+2.9, 2.13 and 5), each with a bench step that fails on release 1.0; table
+throughput 466 operations per 1,000 cycles, a flow clear under full load in
+7,165 cycles (limit 10,000), no insert refused below 1,500 entries.
 
-- Clock skew at SS and FF, placement parasitics and final extraction
-  alike (above).
+Open in release 1.2:
+
 - Table capacity: first refusal at 1,602 to 1,797 entries with random keys
   against the 2,048 the statement of work sizes the table for (interface
   section 5.3).
 - The rtl check fails in the full sign-off run ('tool:' row), as it did in
-  every full run of release 1.0.
-- 8,624 hold buffers, 75% of them on scan links that cross clock leaves
+  every full run of releases 1.0 and 1.1.
+- Setup closes at SS with +0.30 ps after the routed ECO, from -52.5 ps
+  routed, so any change in the parser must be routed and signed off again.
+- 7,780 hold buffers, 83% of them on scan links that cross clock leaves
   (plan section 5.2).
 
 The patches under `runs/patches/` are changes of withdrawn attempts, kept
 outside the build and CI. The three clock tree patches
 (`2026-12-26-clock-tree-clusters`, `-clock-tree-dummies` and
 `-placement-margin`) apply to the flow files of commit 7b4cc90, which
-release 1.1 still uses; the parse loop patches apply to the commits named in
-their run records (04ccfbd, 61df661 and e742e25). Release 1.0, built from a
-clean checkout of commit 7b4cc90, is described in its run record "Release
+release 1.1 used; release 1.2 takes the cluster tree of the first of them
+into the flow, with its cluster settings moved to `flow/cts_prepare.tcl`.
+The parse loop patches apply to the commits named in their run records
+(04ccfbd, 61df661 and e742e25). Release 1.1 is described in its run record
+"Release 1.1: table slots, age sweep beside a clear, ev_tvalid in reset",
+and release 1.0, built from a clean checkout of commit 7b4cc90, in "Release
 1.0: sign-off from a clean checkout".
 
 The hand-off views are written by `make handoff` to `build/tpe/handoff/`
@@ -90,34 +104,34 @@ at SS and FF):
 
 ## Targets and results
 
-The table gives each target of the specification against release 1.1
-(RTL and flow files of commit a966e0d), whose sign-off made the figures
+The table gives each target of the specification against release 1.2
+(RTL and flow files of commit acd2f26), whose sign-off made the figures
 marked sign-off. Slack, hold and IR drop are estimates, because the SRAMs
 are timed with a typical-only view at every corner and taken at an assumed
 3 mW each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +2.1 ps (estimate; sign-off slack check, every mode and corner); -49.3 ps routed before the ECO | sign-off, release 1.1 |
-| Placed slack goal | WNS no worse than -55 ps | +0.19 ps (estimate) on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -190.8 ps before that repair | release 1.1 |
-| Hold at every corner | >= 0 | +5.2 ps at FF (estimate), both modes | sign-off, release 1.1 |
-| Clock pin slew | <= 60 ps | 25.8 ps at TT (sign-off, 16 of 16 clock items); worst leaf 28.7 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, release 1.1 |
-| Ingress throughput | >= 950 beats per 1,000 cycles | 997 | sign-off bench `workload`, release 1.1 |
-| Table throughput | >= 450 operations per 1,000 cycles | 466 | sign-off bench `workload`, release 1.1 |
-| Header to event latency | <= 9 cycles | 9, also for 16 lone responses beside four stash entries | sign-off bench `latency`, release 1.1 |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.111 ns | WNS +0.30 ps (estimate; sign-off slack check, every mode and corner); -52.5 ps routed before the ECO | sign-off, release 1.2 |
+| Placed slack goal | WNS no worse than -55 ps | +0.19 ps (estimate) on the placed database after its setup repair (SS, placement parasitics, ideal clocks); -190.8 ps before that repair | release 1.1, whose placement release 1.2 keeps |
+| Hold at every corner | >= 0 | +5.1 ps at FF (estimate), both modes | sign-off, release 1.2 |
+| Clock pin slew | <= 60 ps | 25.6 ps at TT (sign-off, 16 of 16 clock items); worst leaf 30.7 ps at TT with global-route parasitics (own check, 50 ps) | sign-off, release 1.2 |
+| Ingress throughput | >= 950 beats per 1,000 cycles | 997 | sign-off bench `workload`, release 1.2 |
+| Table throughput | >= 450 operations per 1,000 cycles | 466 | sign-off bench `workload`, release 1.2 |
+| Header to event latency | <= 9 cycles | 9, also for 16 lone responses beside four stash entries | sign-off bench `latency`, release 1.2 |
 | Table capacity | 2,048 requests (8 x 256x64) | first TABLE_FULL at 1,602 to 1,797 entries with random keys (mean 1,705, seeds 1 to 8): **missed**; none refused below 1,500 (`fill`) | bench capacity mode, commit a966e0d |
-| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 37.9 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, release 1.1; plan section 7.1.1 |
-| Coverage | 90% lines and branches | 99.92% of lines, 99.13% of branches | sign-off, release 1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control, survivor 14 as before (plan section 7.1) | sign-off, release 1.1 |
-| Size | about 49,000 instances (the specification's estimate) | 60,811 standard cells synthesized, 24% over the estimate; 55,650 without buffers and ties, the size check's count, within its 73,500; the plan gives the size by unit (plan section 1.1) | sign-off, release 1.1 |
-| Start utilization | 53% | 53.2% (placed 54%, 57.5% routed) | release 1.1 |
-| Outline | 1.6:1, long edge south; die area goal 34,480 to 34,490 um2 | core 229.176 x 143.370 um, die 233.496 x 147.690 um, 34,485 um2 (goal passes) | sign-off, release 1.1 |
-| SLVT share | <= 28% of instances | 13.7% (own check) | release 1.1 |
-| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | 2.26% on VSS, 1.72% on VDD (estimate) | sign-off, release 1.1 |
-| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.1 |
-| Router DRC | 0 | 0; sign-off drc passes | sign-off, release 1.1 |
-| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 76 ps at SS and 60 ps at FF with placement parasitics, 66 and 55 ps with the final extraction: **missed** at both corners (own checks) | release 1.1 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass; rtl open on a 'tool:' row | sign-off, release 1.1 |
+| Bench | all runs pass, 12 runs under 40 s | 16 of 16 items pass; 37.9 s at -O0 for the 12 runs, median of five (plan section 7.1.1) | sign-off, release 1.2; plan section 7.1.1 |
+| Coverage | 90% lines and branches | 99.92% of lines, 99.13% of branches | sign-off, release 1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 in control, survivor 14 as before (plan section 7.1) | sign-off, release 1.2 |
+| Size | about 49,000 instances (the specification's estimate) | 60,811 standard cells synthesized, 24% over the estimate; 55,650 without buffers and ties, the size check's count, within its 73,500; the plan gives the size by unit (plan section 1.1) | sign-off, release 1.2 |
+| Start utilization | 53% | 53.2% (placed 54%, 57.2% routed) | release 1.2 |
+| Outline | 1.6:1, long edge south; die area goal 34,480 to 34,490 um2 | core 229.176 x 143.370 um, die 233.496 x 147.690 um, 34,485 um2 (goal passes) | sign-off, release 1.2 |
+| SLVT share | <= 28% of instances | 13.8% (own check) | release 1.2 |
+| Static IR drop | <= 3% per rail, bump map, 3 mW per SRAM | 2.18% on VSS, 1.72% on VDD (estimate) | sign-off, release 1.2 |
+| Metal | M1 to M7, no V7, M8, V8 or M9 | routed on M2 to M7, GDS layer check passes; the derived stack keeps V9 and Pad (plan section 6.5) | release 1.2 |
+| Router DRC | 0 | 0; sign-off drc passes | sign-off, release 1.2 |
+| Clock skew (plan section 5.1) | 60 ps at SS, 40 ps at FF | 56 ps at SS and 38 ps at FF with placement parasitics, 55 and 38 ps with the final extraction (own checks) | release 1.2 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 27 checks pass; rtl open on a 'tool:' row | sign-off, release 1.2 |
 
 ## Use
 
@@ -187,47 +201,31 @@ The project needs the tools of the `chip` machine, used where they lie:
 
 ## Open items
 
-- The sign-off rtl check fails in the full run of release 1.1 (7,154 of
-  10,636 registers and 348 of 878 macro inputs, `u_parser.cur_defer`
-  first), as in every full run of release 1.0, whose check passed all 7
-  items when run alone (546 to 581 s at 4 jobs with signoff
-  1.6d). The smallest failing set found is `--only
-  rtl,gatesim,mutants,coverage,bench` (7 jobs, 4,205 s); without bench the
-  same set passes (4,148 s), and so does every pair tried. The verdict
-  follows which checks share the run while the check waits behind the
-  Verilator checks, not the design (run record "RTL check beside other
+- The sign-off rtl check fails in the full run of release 1.2 (7,395 of
+  10,168 registers and 348 of 878 macro inputs, `u_parser.cur_defer`
+  first), as in every full run of releases 1.0 and 1.1, while the check
+  alone passes all 7 items (on release 1.0, 546 to 581 s at 4 jobs with
+  signoff 1.6d; on release 1.1, 929 s). The smallest failing set found is
+  `--only rtl,gatesim,mutants,coverage,bench` (7 jobs, 4,205 s); without
+  bench the same set passes (4,148 s), and so does every pair tried. The
+  verdict follows which checks share the run while the check waits behind
+  the Verilator checks, not the design (run record "RTL check beside other
   checks"). Its row in `signoff/pending` is marked 'tool:'; the runs of
-  the check on its own and the sign-off equiv check stand in.
-- Clock skew on the release 1.1 tree is 76 ps at SS and 60 ps at FF with
-  placement parasitics, against the plan's 60 and 40 ps, and 66 and 55 ps
-  with the final extraction. The late end is the ungated leaves at the west
-  edge under `clkbuf_4_0_0_core_clk_regs` (443 ps at SS), the early end the
-  parser's gated s1 leaves (368 ps); release 1.0 had the same two ends, 49
-  and 46 ps apart. Four attempts on the FF skew of release 1.0 (plan
-  section 5.1), all withdrawn: a tree rework (routed tree worse), a cluster
-  tree (within both limits on the estimate and routed, but setup -5.1 ps
-  after the routed ECO) and the cluster tree with dummy loads (36 ps on the
-  estimate and 37 ps routed at FF, but setup -5.8 ps on the parse loop and
-  -22.3 ps from `scan_en` into a clock gate after the ECO); a fourth
-  repaired the placement to a 15 ps setup margin under the cluster tree,
-  which the tree used up (-93.2 ps at global route against -60.3 ps). A
-  tree for the release 1.1 placement was not tried, because it needs a new
-  route and sign-off. The rows stand in `signoff/pending` with their cause.
+  the check on its own and the sign-off equiv check stand in. It was not
+  run alone on release 1.2.
 - The table's first refusal with random keys comes at 1,602 to 1,797
   entries, 78 to 88% of the 2,048 it is sized for: an insert is refused
   once both 4-slot buckets of its key and the 8-entry stash are full, and
   relocation at one stash entry per table slot cannot keep up with inserts
   at the full rate. The usable figure is given with TABLE_FULL (interface
   section 5.3); the row `table_capacity` stands in `signoff/pending`.
-- Setup closes at SS with +2.1 ps after the routed ECO, from -49.3 ps
-  routed, so any change in the parser's stage 3 must be routed and signed
-  off again.
-- Hold repair adds 8,624 buffers (12.0% of the logic cells), 75% of them
+- Setup closes at SS with +0.30 ps after the routed ECO (sign-off slack
+  check), from -52.5 ps routed, so any change in the parser must be routed
+  and signed off again.
+- Hold repair adds 7,780 buffers, 83% of them
   on scan links that cross clock leaves, because the chains are stitched by
   location. Stitching by branch and leaf first would remove most of them
-  (plan section 5.2, design review R22); the chain order is unchanged. The
-  tree's hold repair stopped at -18.4 ps on scan links, and global route's
-  repair and the ECO closed the rest.
+  (plan section 5.2, design review R22); the chain order is unchanged.
 - The flow clear check of `workload` counts every refusal during the clear
   whatever the occupancy, and no assertion covers the stash hold and swap
   cases of review finding R21 (design review R23). The bench step on the
@@ -243,6 +241,6 @@ The project needs the tools of the `chip` machine, used where they lie:
   while one run of the same build varies by up to a third with the load of
   the machine.
 - CI takes about an hour against the 20 minutes aimed at, nearly all of it
-  in the sign-off command's Verilator builds; it was not rerun locally on
-  the release 1.1 commits, whose function checks, placement and placed
-  checks ran outside it (run record "Release 1.1", section 2).
+  in the sign-off command's Verilator builds. It was not rerun locally on
+  the release 1.2 commits; the stages it runs (through placement repair)
+  have the same inputs as in release 1.1.
