@@ -730,12 +730,20 @@ when:
 
 Latency counts core edges from the edge that accepts the beat holding a
 header's last byte to the edge that presents its event on ``ev_*``. The limit
-is 9 cycles without contention, which holds when, from the acceptance of the
-segment's first beat to the presentation of the event, no beat of another
-segment is accepted, ingress does not stall, no other record or error is in
-the block, the event FIFO is empty with ``ev_tready`` high, and no flow clear
-runs. Sweep and relocation operations are not contention. The stages are
-listed below.
+is 9 cycles without contention, which holds when no beat of another segment
+is accepted from five cycles before the acceptance of the segment's first
+beat to the presentation of the event, ingress does not stall, no other record
+or error is in the block, the event FIFO is empty with ``ev_tready`` high, and
+no flow clear runs. Sweep and relocation operations are not contention.
+
+The five cycles before the segment belong to the window because earlier
+segments can still be in the front end when its first beat is accepted: a
+segment of the same flow after a short beat waits one cycle while the CRC
+register is stepped back (section 3.2), and it waits inside the two-entry
+ingress queue, where ``in_tready`` does not show it. Single-beat segments
+back to back stall ingress in the statement of work, so a segment that
+follows another within five cycles is under contention and the limit does
+not apply to it. The stages are listed below.
 
 .. table:: Pipeline
 
