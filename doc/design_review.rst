@@ -89,10 +89,10 @@ The findings are listed below with their failing case, severity and fix.
          were refused (``workload``, seed 1).                       the clear operation of its word. During the clear
                                                                     a sweep operation is due after 6 slots, and clear
                                                                     and age operations take the sweep slots in turn.
-   R22   Hold repair puts 6,006 buffers on scan shift     medium    Open. Ordering each chain strip by clock branch     --
-         paths (79% of the hold buffers of release                  and leaf ahead of location would remove most of
-         1.0), because the chains are stitched by                   them (plan, section 5.2), and is not done.
-         location and most links cross clock branches
+   R22   Hold repair puts 6,006 buffers on scan shift     medium    Open. Chains stitched again by clock leaf after     --
+         paths (79% of the hold buffers of release                  the tree left 381 scan hold buffers in a routed
+         1.0), because the chains are stitched by                   trial, whose routed skew missed the plan's limits
+         location and most links cross clock branches               (plan, section 5.2); not in the flow.
          or leaves. Their short links add to the wiring
          on M2.
    R23   The flow clear check of ``workload`` counts      medium    Open. A check that counts only refusals below       --

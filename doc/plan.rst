@@ -1067,10 +1067,14 @@ the chains are stitched by location alone (``flow/scan_stitch.tcl``), so
 derate on the unshared part of both clock paths as well as the skew. The
 3,349 links between branches carry 5,347 buffers, the 2,809 between leaves
 of one branch 1,096, the 4,167 within one leaf 3, and the 16 from the scan
-inputs 43. Ordering each strip by branch and leaf ahead of location would
-leave about one crossing a leaf, so most of the scan buffers would go, at
-the price of longer chain wires. That estimate was not measured, and the
-chain order is unchanged. The functional class is mostly the ingress and
+inputs 43. A trial that stitches the chains again after the tree, whole
+leaves to a chain and leaf after leaf, left 117 links between branches,
+582 between leaves of one branch and 9,626 within a leaf, for 3% more
+chain wire, and 381 scan hold buffers (2,056 in all) on the same
+placement; its ECO closed setup and hold, but its route read 65 ps of
+skew at SS and 41 ps at FF with the final extraction, so the chain order
+of the flow is unchanged (run 2026-12-27 scan chains by clock leaf). The
+functional class is mostly the ingress and
 time-base inputs (721), whose minimum input delay of 0 ps lies at the mean
 clock arrival, and the parser's flop-to-flop paths (342). Another 147 sit
 on the paths from the context and ingress flops into the SRAM inputs. No
