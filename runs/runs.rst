@@ -146,6 +146,16 @@ uncertainty; hold at the fast corner. A dash means the stage was not reached.
    2026-12-27  release 1.2 (acd2f26), SIGNOFF   final,       +0.30     0          +5.1    0         0      18,660 um2
                OPEN (rtl), skew met             sign-off                          ps                       with macros,
                                                                                                            57.2%
+   2026-12-27  release 1.2, second sign-off     sign-off     +0.30     0          +5.1    0         0      18,660 um2
+               run (294022d), SIGNOFF PASS                                        ps                       with macros,
+                                                                                                           57.2%
+   2026-12-27  scan chains by clock leaf,       clock tree   -0.27     --         -1.6    --        --     1,960 hold
+               trial (patch)                                                      ps                       buffers
+   2026-12-27  scan chains by clock leaf        global       -55.6     -5.73      --      0         --     --
+                                                route
+   2026-12-27  scan chains by clock leaf, not   ECO, final   +0.5      --         +5.2    0         0      9,819 um2,
+               signed off, routed skew 65/41                                      ps                       2,056 hold
+               ps                                                                                          buffers
    ==========  ===============================  ===========  ========  =========  ======  ========  =====  ================
 
 Records, oldest first: "First synthesis and the LANES choice", "Trial
@@ -161,7 +171,8 @@ rule", "Parse loop, third step", "Route with full repair after the
 tree", "Route with placement repair", "Release 1.0: sign-off from a clean
 checkout" (with its rerun on signoff 1.6d), "Tree rework", "Clock tree
 clusters", "RTL check beside other checks" and "Release 1.1: table slots,
-age sweep beside a clear, ev_tvalid in reset" and "Release 1.2: clock tree
-with an SRAM trunk". The figures
+age sweep beside a clear, ev_tvalid in reset", "Release 1.2: clock tree
+with an SRAM trunk", "Release 1.2: second sign-off run, SIGNOFF PASS" and
+"Scan chains by clock leaf". The figures
 of the last whole sign-off run are in ``signoff.csv``, which
 ``signoff run --record`` writes.
