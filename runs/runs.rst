@@ -172,7 +172,7 @@ tree", "Route with placement repair", "Release 1.0: sign-off from a clean
 checkout" (with its rerun on signoff 1.6d), "Tree rework", "Clock tree
 clusters", "RTL check beside other checks" and "Release 1.1: table slots,
 age sweep beside a clear, ev_tvalid in reset", "Release 1.2: clock tree
-with an SRAM trunk", "Release 1.2: second sign-off run, SIGNOFF PASS" and
-"Scan chains by clock leaf". The figures
-of the last whole sign-off run are in ``signoff.csv``, which
-``signoff run --record`` writes.
+with an SRAM trunk", "Release 1.2: second sign-off run, SIGNOFF PASS",
+"Scan chains by clock leaf" and "Table capacity against insert rate". The
+figures of the first sign-off run of release 1.2, which the second run
+matched, are in ``signoff.csv``, which ``signoff run --record`` writes.

@@ -229,8 +229,14 @@ The project needs the tools of the `chip` machine, used where they lie:
   entries, 78 to 88% of the 2,048 it is sized for: an insert is refused
   once both 4-slot buckets of its key and the 8-entry stash are full, and
   relocation at one stash entry per table slot cannot keep up with inserts
-  at the full rate. The usable figure is given with TABLE_FULL (interface
-  section 5.3); the row `table_capacity` stands in `signoff/pending`.
+  at the full rate. With 64 idle cycles before each request the first
+  refusal comes at 1,958 to 1,972 entries (96%), and a lower relocation
+  threshold gains 40 to 50 entries only (record "Table capacity against
+  insert rate"): 2,048 slots with 8 stash entries cannot hold 2,048 random
+  keys at any rate, so meeting the figure needs more slots or stash than
+  the statement of work's 8 x 256x64. The usable figure is given with
+  TABLE_FULL (interface section 5.3); the row `table_capacity` stands in
+  `signoff/pending`.
 - Setup closes at SS with +0.30 ps after the routed ECO (sign-off slack
   check), from -52.5 ps routed, so any change in the parser must be routed
   and signed off again.
